@@ -38,7 +38,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/pm_reference_model.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "sata_phy_host", "sata_phy_drive"],
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "sata_phy_host", "sata_phy_drive", "bondpad_70x70"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "cells", "claimed": null},

@@ -21,7 +21,8 @@ set slow_lib_files [list \
   $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib \
   phy/sata_phy_host_slow.lib \
-  phy/sata_phy_drive_slow.lib]
+  phy/sata_phy_drive_slow.lib \
+  views/bondpad_70x70.lib]
 
 set top_module sata_pm
 set sdc_file   [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
@@ -130,7 +131,8 @@ set fast_lib_files [list \
   $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib \
   phy/sata_phy_host_fast.lib \
-  phy/sata_phy_drive_fast.lib]
+  phy/sata_phy_drive_fast.lib \
+  views/bondpad_70x70.lib]
 set cts_cluster_size 8
 set cts_max_skew     0.15
 set cts_max_slew     0.15
@@ -159,4 +161,5 @@ set typical_lib_files [list \
   $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
   $sram_dir/lib/${sram_master}_typ_1p20V_25C.lib \
   phy/sata_phy_host_typ.lib \
-  phy/sata_phy_drive_typ.lib]
+  phy/sata_phy_drive_typ.lib \
+  views/bondpad_70x70.lib]

@@ -225,6 +225,43 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_size}]] $bonded
+
+# The netlist holds a bond pad for each pad cell (u_bond_NAME on u_pad_NAME).
+# Each takes the place that the pad placer found for it, and the placer's own
+# copy goes. A supply pad's bond pad leaves its tie cell for the supply.
+set tie_nets {}
+foreach pad $bonded {
+  set placed [$block findInst IO_BOND_$pad]
+  set name [regsub {^u_pad_} $pad u_bond_]
+  set bond [$block findInst $name]
+  if {$placed eq "NULL" || $bond eq "NULL"} {
+    utl::error FLW 10 "no bond pad $name for pad $pad"
+  }
+  $bond setOrient [$placed getOrient]
+  $bond setLocation {*}[$placed getLocation]
+  $bond setPlacementStatus [$placed getPlacementStatus]
+  set placed_net [[$placed findITerm pad] getNet]
+  set bond_iterm [$bond findITerm pad]
+  set bond_net [$bond_iterm getNet]
+  if {$placed_net ne "NULL" && [$placed_net isSpecial]} {
+    if {$bond_net ne "NULL" && $bond_net ne $placed_net} {
+      lappend tie_nets $bond_net
+      $bond_iterm disconnect
+    }
+    $bond_iterm connect $placed_net
+    $bond_iterm setSpecial
+  } elseif {$placed_net ne $bond_net} {
+    utl::error FLW 11 "bond pad $name is on [$bond_net getName], its pad on [$placed_net getName]"
+  }
+  odb::dbInst_destroy $placed
+}
+foreach net [lsort -unique $tie_nets] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+  }
+}
 remove_io_rows
 
 # walk the data flow from a PHY's pins to the SRAM pins that it reaches first

@@ -3,7 +3,8 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_TB := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_MODELS := tb/phy_link_pkg.sv phy/sata_phy_host_model.sv phy/sata_phy_drive_model.sv tb/sram_model.sv
+BENCH_MODELS := tb/phy_link_pkg.sv phy/sata_phy_host_model.sv phy/sata_phy_drive_model.sv tb/sram_model.sv \
+                views/bondpad_70x70.v
 BENCH_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(BENCH_DIR)/pads.sv

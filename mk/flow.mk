@@ -16,7 +16,7 @@ FLOW_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_SLOW_LIBS := $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(FLOW_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
                   $(FLOW_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-                  phy/sata_phy_host_slow.lib phy/sata_phy_drive_slow.lib
+                  phy/sata_phy_host_slow.lib phy/sata_phy_drive_slow.lib views/bondpad_70x70.lib
 FLOW_LEFS := $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
              $(FLOW_PLATFORM)/lef/sg13g2_io.lef $(FLOW_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
              phy/sata_phy_host.lef phy/sata_phy_drive.lef
