@@ -34,6 +34,7 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc_file
 
 # keep every pad, read or not
 set_dont_touch [get_cells u_pad_*]
+set_dont_touch [get_cells u_bond_*]
 
 synthesize -stages $stages
 
