@@ -4,7 +4,7 @@ OWN_DIR := $(BUILD)/own_checks
 IR_DIR  := $(BUILD)/ir
 OWN_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 OWN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-OWN_MODELS := tb/phy_link_pkg.sv phy/sata_phy_host_model.sv phy/sata_phy_drive_model.sv views/bondpad_70x70.v \
+OWN_MODELS := tb/phy_link_pkg.sv phy/sata_phy_host_model.sv phy/sata_phy_drive_model.sv \
               $(OWN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(OWN_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 OWN_CELLS := $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(OWN_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \

@@ -242,7 +242,7 @@ foreach net_name {VDD VSS} {
     if {[[$inst getMaster] getName] ne $pad_master} {
       continue
     }
-    set bond [$block findInst IO_BOND_[$inst getName]]
+    set bond [$block findInst [regsub {^u_pad_} [$inst getName] u_bond_]]
     if {$bond eq "NULL"} {
       puts "ir: FAIL, [$inst getName] has no bond pad"
       exit 1
