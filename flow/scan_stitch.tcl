@@ -32,8 +32,8 @@ array set clock_roots {
 # chains then falls inside one region.
 set domain_order {clk_spi clk_rx_host clk_core clk_rx_drive0 clk_rx_drive1 clk_tx clk_rx_drive2 clk_rx_drive3}
 
-# first flop of every synchronizer and reset_synchronizer wrapper
-set first_stage_pattern {\.stage\\?\[0\\?\]}
+# flops of the synchronizer and reset_synchronizer wrappers: instance and stage
+set stage_pattern {^(.*\.stage)\\?\[([0-9]+)\\?\]}
 
 # trace helpers
 proc driver_of {net} {
@@ -142,7 +142,6 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set domain($name) $clock_roots($root)
   set falling($name) [expr {$inversions % 2}]
-  set first_stage($name) [regexp $first_stage_pattern $name]
   set where($name) [center $inst]
 
   # nets of the flop's clock, each with its inversions from test_clk
@@ -153,9 +152,44 @@ foreach inst [$block getInsts] {
   }
   lappend flops $name
 }
-puts "Stitching [llength $flops] scan flops, leaving out $plain flops without scan"
+
+# Keep the stages of each synchronizer together, first to last, so that every
+# stage but the last shifts into its own next stage and into nothing else. The
+# crossings check fails a first stage that feeds a lock-up latch or another flop.
 foreach name $flops {
-  lappend members($domain($name)) $name
+  set unit($name) [list $name]
+  if {[regexp $stage_pattern $name -> prefix index]} {
+    lappend stages($prefix) [list $index $name]
+  }
+}
+foreach prefix [array names stages] {
+  set names {}
+  foreach entry [lsort -integer -index 0 $stages($prefix)] {
+    lassign $entry index name
+    if {$index != [llength $names]} {
+      error "$prefix: stage [llength $names] of the synchronizer is no scan flop"
+    }
+    set first [lindex $names 0]
+    if {$names ne {} && ($domain($name) ne $domain($first) || $falling($name) != $falling($first))} {
+      error "$name: not clocked like $first"
+    }
+    lappend names $name
+  }
+
+  # Stitching the stages last first is the bad case of the check at the end.
+  if {[info exists ::env(SCAN_REVERSE_SYNCHRONIZERS)]} {
+    set names [lreverse $names]
+  }
+  foreach name $names {
+    unset unit($name)
+  }
+  set unit([lindex $names 0]) $names
+}
+puts "Stitching [llength $flops] scan flops, [array size stages] synchronizers among them, leaving out $plain flops without scan"
+foreach name $flops {
+  if {[info exists unit($name)]} {
+    lappend members($domain($name)) $name
+  }
 }
 foreach name [array names members] {
   if {[lsearch -exact $domain_order $name] < 0} {
@@ -226,7 +260,7 @@ foreach name $domain_order {
 }
 set start [center [$block findInst u_pad_scan_in_0]]
 if {[llength $sequence] > 0} {
-  set start $where([lindex $sequence end])
+  set start $where([lindex $unit([lindex $sequence end]) end])
 }
 foreach name $domain_order {
   if {![info exists members($name)]} {
@@ -239,38 +273,74 @@ foreach name $domain_order {
     }
   }
   lappend sequence {*}[band_order $rising $start]
-  set start $where([lindex $sequence end])
+  set start $where([lindex $unit([lindex $sequence end]) end])
 }
 
-# cut into chains of equal length
-set total [llength $sequence]
+# Cut into chains of equal length. A synchronizer must not straddle a cut, so
+# there the chain ends with the nearest lone flops behind the synchronizer, or
+# else with the synchronizer, and the nearest lone flops in front of it open the
+# next chain. Either way they are of the synchronizer's domain and edge, so no
+# lock-up latch is added.
+proc lone_flop_like {name leader} {
+  global unit domain falling stage_pattern
+  return [expr {[info exists unit($name)] && [llength $unit($name)] == 1 && ![regexp $stage_pattern $name]
+    && $domain($name) eq $domain($leader) && $falling($name) == $falling($leader)}]
+}
+set total [llength $flops]
 set chains {}
-set first 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  lappend chains [lrange $sequence $first [expr {$first + $length - 1}]]
-  incr first $length
-}
+set index 0
+for {set number 0} {$number < $chain_count} {incr number} {
+  set length [expr {$total / $chain_count + ($number < $total % $chain_count ? 1 : 0)}]
+  set chain {}
+  while {[llength $chain] < $length} {
+    set leader [lindex $sequence $index]
+    set space [expr {$length - [llength $chain]}]
+    if {[llength $unit($leader)] <= $space} {
+      lappend chain {*}$unit($leader)
+      incr index
+      continue
+    }
 
-# Move a synchronizer's first stage off the end of a chain, by swapping it with
-# the nearest earlier flop of the same domain and edge.
-set fixed {}
-foreach chain $chains {
-  set last [lindex $chain end]
-  if {$first_stage($last)} {
-    for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-      set other [lindex $chain $index]
-      if {!$first_stage($other) && $domain($other) eq $domain($last) && $falling($other) == $falling($last)} {
-        set chain [lreplace $chain $index $index $last]
-        set chain [lreplace $chain end end $other]
-        puts "Moved $last off the end of a chain"
-        break
+    # end the chain with flops from behind
+    set found {}
+    for {set later [expr {$index + 1}]} {[llength $found] < $space && $later < [llength $sequence]} {incr later} {
+      if {[lone_flop_like [lindex $sequence $later] $leader]} {
+        lappend found $later
       }
     }
+    if {[llength $found] == $space} {
+      foreach later $found {
+        lappend chain [lindex $sequence $later]
+      }
+      foreach later [lreverse $found] {
+        set sequence [lreplace $sequence $later $later]
+      }
+      puts "Ended scan chain $number with $space flops from behind $leader"
+      continue
+    }
+
+    # or hand on the nearest in front
+    set count [expr {[llength $unit($leader)] - $space}]
+    set found {}
+    for {set earlier [expr {[llength $chain] - 1}]} {[llength $found] < $count && $earlier >= 0} {incr earlier -1} {
+      if {[lone_flop_like [lindex $chain $earlier] $leader]} {
+        lappend found $earlier
+      }
+    }
+    if {[llength $found] < $count} {
+      error "no flops of $domain($leader) can end scan chain $number beside $leader"
+    }
+    set handed {}
+    foreach earlier $found {
+      set handed [linsert $handed 0 [lindex $chain $earlier]]
+      set chain [lreplace $chain $earlier $earlier]
+    }
+    lappend chain {*}$unit($leader)
+    set sequence [lreplace $sequence $index $index {*}$handed]
+    puts "Ended scan chain $number with $leader and handed $count flops on"
   }
-  lappend fixed $chain
+  lappend chains $chain
 }
-set chains $fixed
 
 # Give each chain the scan_in and scan_out pair nearest its ends.
 proc permutations {items} {
@@ -461,6 +531,83 @@ while {[llength $old_out_nets] > 0} {
   odb::dbNet_destroy $net
 }
 puts "Removed $removed scan tie cells and $cleared cells of the old scan_out constant"
+
+# Walk every chain from its scan_in pad. Each synchronizer stage but the last
+# must shift into its own next stage and into nothing else.
+foreach inst [$block getInsts] {
+  if {[regexp $stage_pattern [$inst getName] -> prefix index]} {
+    set stage_inst($prefix,$index) $inst
+  }
+}
+set walked 0
+set checked 0
+set faults {}
+foreach port $ports {
+  set net [[$in_pad($port) findITerm p2c] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $latch_master)
+          || ([string match u_pad_scan_out_* [$inst getName]] && $pin eq "c2p")} {
+        lappend loads $inst
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "scan chain $port: net [$net getName] feeds [llength $loads] scan inputs"
+    }
+    set inst [lindex $loads 0]
+    set name [$inst getName]
+    if {[string match u_pad_scan_out_* $name]} {
+      if {$inst ne $out_pad($port)} {
+        error "scan chain $port: ends at $name"
+      }
+      break
+    }
+    if {[info exists visited($name)]} {
+      error "scan chain $port: loops at $name"
+    }
+    set visited($name) 1
+    set net [[$inst findITerm Q] getNet]
+    if {[[$inst getMaster] getName] eq $latch_master} {
+      continue
+    }
+    incr walked
+
+    # the Q net of a stage with a stage after it
+    if {![regexp $stage_pattern $name -> prefix index]
+        || ![info exists stage_inst($prefix,[expr {$index + 1}])]} {
+      continue
+    }
+    incr checked
+    set next_stage $stage_inst($prefix,[expr {$index + 1}])
+    set receivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $receivers [$iterm getInst]] < 0} {
+        lappend receivers [$iterm getInst]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend receivers $bterm
+    }
+    if {$receivers ne [list $next_stage]} {
+      set names {}
+      foreach receiver $receivers {
+        lappend names [$receiver getName]
+      }
+      lappend faults "$name feeds [join $names {, }]"
+    }
+  }
+}
+if {[llength $faults] > 0} {
+  puts [join [lrange $faults 0 9] "\n"]
+  error "[llength $faults] of $checked synchronizer stages do not shift into their own next stage alone"
+}
+if {$walked != [llength $flops]} {
+  error "the scan chains hold $walked of [llength $flops] scan flops"
+}
+puts "Checked $checked synchronizer stages on $walked scan flops in [llength $ports] chains: each shifts into its own next stage alone"
 
 global_connect
 

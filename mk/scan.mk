@@ -26,7 +26,7 @@ status=$$?; cat $(1)/simulation.log; \
 echo "scan flush: simulated in $$(( $$(date +%s) - start )) s, exit code $$status"; exit $$status
 endef
 
-.PHONY: scan-flush scan-flush-bad check-scan-bad ci-scan
+.PHONY: scan-flush scan-flush-bad check-scan-bad check-stitch-bad ci-scan
 
 # pattern through every chain of the placed netlist
 scan-flush: $(FLOW_DIR)/5_2_place.odb
@@ -56,8 +56,22 @@ check-scan-bad:
 	  { echo "floorplan check failed the good chain 4"; exit 1; }
 	@echo "floorplan check: the bad scan chains fail as they must"
 
+# Stitch into a folder of its own with every synchronizer's stages reversed,
+# which the stitch check must refuse at each stage it checks.
+check-stitch-bad: private FLOW_DIR = $(SCAN_DIR)/stitch_bad
+check-stitch-bad: private FLOW_LAYOUT_ENV += SCAN_REVERSE_SYNCHRONIZERS=1
+check-stitch-bad: $(FLOW_DIR)/5_1_gplace.odb
+	@mkdir -p $(FLOW_DIR)
+	@ln -sf $(abspath $<) $(FLOW_DIR)/5_1_gplace.odb
+	@if ( $(call run_layout,flow/scan_stitch.tcl,$(FLOW_DIR)/stitch.log) ) > /dev/null; then \
+	  echo "stitch check passed reversed synchronizers"; exit 1; fi
+	@grep -E ' ([0-9]+) of \1 synchronizer stages' $(FLOW_DIR)/stitch.log || \
+	  { tail -5 $(FLOW_DIR)/stitch.log; echo "stitch check missed reversed synchronizers"; exit 1; }
+	@echo "stitch check: the reversed synchronizers fail as they must"
+
 # the scan checks in continuous integration
 ci-scan:
 	$(MAKE) --no-print-directory check-scan-bad
+	$(MAKE) --no-print-directory check-stitch-bad
 	$(MAKE) --no-print-directory scan-flush
 	$(MAKE) --no-print-directory scan-flush-bad
