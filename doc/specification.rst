@@ -494,8 +494,9 @@ Scan
 Each flop is swapped for its scan twin after the floorplan, and the flops
 are stitched by location after global placement into six chains from
 ``scan_in[5:0]`` to ``scan_out[5:0]``. A lock-up latch stands where a chain
-changes clock domain, and no chain ends on a synchronizer's first stage. In
-shift mode ``test_mode`` is high, the clock muxes select ``clk_test``, the
+changes clock domain. The stages of each synchronizer follow one another in
+one chain, so that every stage but the last shifts into its own next stage
+alone, and no chain ends inside a synchronizer. In shift mode ``test_mode`` is high, the clock muxes select ``clk_test``, the
 reset synchronizers and the SPI target's ``spi_cs_n`` reset are held
 inactive, and the chains shift at 25 MHz while ``scan_en`` is high.
 ``scan_out`` is tied low in the RTL until the chains are stitched.
