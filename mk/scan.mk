@@ -48,7 +48,8 @@ check-scan-bad:
 	@mkdir -p $(SCAN_DIR)
 	@if CHECK_DEF=tests/cases/scan_chains_bad.def $(FLOORPLAN_CHECK) > $(SCAN_DIR)/check_scan_bad.log 2>&1; then \
 	  echo "floorplan check passed bad scan chains"; exit 1; fi
-	@for fault in 'chain 0: no lock-up latch' 'chain 1: ends on the synchronizer' 'chain 2: falling-edge' \
+	@for fault in 'chain 0: no lock-up latch' 'chain 1: ends on the synchronizer' 'chain 1: synchronizer stage' \
+	  'chain 2: falling-edge' \
 	  'chain 2: ends at u_pad_scan_out_3' 'chain 3: broken' 'no scan_in\[5\]' 'outside the chains' 'unbalanced'; do \
 	  grep -q "$$fault" $(SCAN_DIR)/check_scan_bad.log || { echo "floorplan check missed: $$fault"; exit 1; }; \
 	done

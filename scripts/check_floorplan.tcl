@@ -165,6 +165,7 @@ set chain_count  6
 set latch_master sg13g2_dllrq_1
 set test_clock_pad u_pad_test_clk
 set first_stage_pattern {\.stage\\?\[0\\?\]}
+set stage_pattern {^(.*\.stage)\\?\[([0-9]+)\\?\]}
 array set clock_roots {
   u_phy_host/CORE_CLK    clk_core
   u_phy_host/TX_CLK_OUT  clk_tx
@@ -339,6 +340,15 @@ if {$scan_flops == 0} {
   fault "no scan flops"
 }
 
+# last stage of each synchronizer
+foreach inst [$block getInsts] {
+  if {[regexp $stage_pattern [$inst getName] -> prefix index]} {
+    if {![info exists last_stage($prefix)] || $index > $last_stage($prefix)} {
+      set last_stage($prefix) $index
+    }
+  }
+}
+
 # scan chains: six, each from its scan_in pad to its scan_out pad
 set chained 0
 set lengths {}
@@ -422,6 +432,18 @@ for {set port 0} {$port < $chain_count} {incr port} {
   }
   incr chained $flops
   lappend lengths $flops
+
+  # every synchronizer stage but the last shifts into its own next stage
+  foreach inst $elements next [lrange $elements 1 end] {
+    if {![regexp $stage_pattern [$inst getName] -> prefix index] || $index >= $last_stage($prefix)} {
+      continue
+    }
+    if {$next eq "" || ![regexp $stage_pattern [$next getName] -> next_prefix next_index]
+        || $next_prefix ne $prefix || $next_index != $index + 1} {
+      set into [expr {$next eq "" ? "the chain's end" : [$next getName]}]
+      fault "scan chain $port: synchronizer stage [$inst getName] shifts into $into, not its own next stage"
+    }
+  }
   if {$previous ne "" && [regexp $first_stage_pattern [$previous getName]]} {
     fault "scan chain $port: ends on the synchronizer first stage [$previous getName]"
   }

@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2000000 2000000 ) ;
 ROW ROW_0 CoreSite 400320 400680 N DO 2000 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 400320 404460 FS DO 2000 BY 1 STEP 480 0 ;
-COMPONENTS 28 ;
+COMPONENTS 29 ;
     - u_phy_host sata_phy_host ;
     - u_pad_test_clk sg13g2_IOPadIn ;
     - u_core.u_clk_core_mux.u_mux sg13g2_mux2_2 ;
@@ -26,6 +26,7 @@ COMPONENTS 28 ;
     - u_core.chain0_tx sg13g2_sdfrbpq_1 ;
     - u_core.chain1_core sg13g2_sdfrbpq_1 ;
     - u_core.u_sync.stage[0]$_DFF_PP0_ sg13g2_sdfrbpq_1 ;
+    - u_core.u_sync.stage[1]$_DFF_PP0_ sg13g2_sdfrbpq_1 ;
     - u_core.chain2_core sg13g2_sdfrbpq_1 ;
     - u_core.chain4_core sg13g2_sdfrbpq_1 ;
     - u_core.chain4_tx sg13g2_sdfrbpq_1 ;
@@ -40,7 +41,7 @@ NETS 22 ;
     - test_clk_core ( u_pad_test_clk p2c ) ( u_core.u_clk_core_mux.u_mux A1 ) ( u_core.u_clk_tx_mux.u_mux A1 ) ;
     - core_clk_in ( u_phy_host CORE_CLK ) ( u_core.u_clk_core_mux.u_mux A0 ) ;
     - tx_clk_in ( u_phy_host TX_CLK_OUT ) ( u_core.u_clk_tx_mux.u_mux A0 ) ;
-    - clk_core ( u_core.u_clk_core_mux.u_mux X ) ( u_core.chain0_core CLK ) ( u_core.chain1_core CLK ) ( u_core.u_sync.stage[0]$_DFF_PP0_ CLK ) ( u_core.chain2_core CLK ) ( u_core.chain4_core CLK ) ( u_core.loose_core CLK ) ( scan_lockup_4_0 GATE_N ) ( u_core.clk_core_inverted A ) ;
+    - clk_core ( u_core.u_clk_core_mux.u_mux X ) ( u_core.chain0_core CLK ) ( u_core.chain1_core CLK ) ( u_core.u_sync.stage[0]$_DFF_PP0_ CLK ) ( u_core.u_sync.stage[1]$_DFF_PP0_ CLK ) ( u_core.chain2_core CLK ) ( u_core.chain4_core CLK ) ( u_core.loose_core CLK ) ( scan_lockup_4_0 GATE_N ) ( u_core.clk_core_inverted A ) ;
     - clk_tx ( u_core.u_clk_tx_mux.u_mux X ) ( u_core.chain0_tx CLK ) ( u_core.chain4_tx CLK ) ;
     - scan_in_core_0 ( u_pad_scan_in_0 p2c ) ( u_core.chain0_core SCD ) ;
     - chain0_a ( u_core.chain0_core Q ) ( u_core.chain0_tx SCD ) ;
