@@ -29,6 +29,33 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $stra
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset $strap_offset \
   -extend_to_core_ring
+
+# Halve the TopMetal1 pitch over each SRAM column, because the SRAMs draw more
+# than half of the core's current, and the first grid's worst drop lay on the
+# east column and the cells beside it. Each added pair of straps stands a
+# quarter pitch from the regular ones and lands on the SRAMs' Metal5 straps.
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set sram_columns {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set box [$inst getBBox]
+    lappend sram_columns [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+foreach column [lsort -unique $sram_columns] {
+  lassign $column x0 x1
+  set start [expr {max($x0 - $side_halo, $core_x0) - $core_x0 - $strap_offset}]
+  set end [expr {min($x1 + $side_halo, $core_x1) - $core_x0 - $strap_offset}]
+  set first [expr {int(ceil($start / $strap_pitch - 0.25))}]
+  set last [expr {int(floor($end / $strap_pitch - 0.75))}]
+  puts [format "hot straps: %d pairs on TopMetal1 over the SRAM column at x %.2f to %.2f" \
+    [expr {$last - $first + 1}] {*}$column]
+  add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -offset [expr {$strap_offset + ($first + 0.25) * $strap_pitch}] -number_of_straps [expr {$last - $first + 1}] \
+    -extend_to_core_ring
+}
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -48,9 +75,17 @@ pdngen
 # on TopMetal1 and crosses the VDD ring to the VSS ring's TopVia2 arrays.
 array set pad_strap_layer {VDD TopMetal2 VSS TopMetal1}
 set tech [ord::get_db_tech]
-set core [$block getCoreArea]
 set spacing [ord::microns_to_dbu 2.0]
 set min_width [ord::microns_to_dbu 10.0]
+
+# Split each strap into fingers of 22 um or less, because TopMetal wider than
+# 30 um needs slits (Slt.c), and a finger may grow by one of the net's own
+# straps and its spaces. Fingers on TopMetal2 run 85 um beside each other, so
+# they stand 5 um apart (TM2.bR). On TopMetal1 the plain space applies.
+set finger_width [ord::microns_to_dbu 22.0]
+set finger_limit [ord::microns_to_dbu 30.0]
+array set finger_gap [list TopMetal1 [ord::microns_to_dbu 2.0] TopMetal2 [ord::microns_to_dbu 5.0]]
+set cut_space 1060
 
 # find the layers of a grid shape, wire or via
 proc shape_layers {shape} {
@@ -61,13 +96,49 @@ proc shape_layers {shape} {
   return [lmap via_box [$via getBoxes] {[$via_box getTechLayer] getName}]
 }
 
-# build an array of TopVia2 cuts that fills a box
+# cut a list of spans around a blocked interval
+proc cut_spans {spans blocked_x0 blocked_x1} {
+  set remaining {}
+  foreach span $spans {
+    lassign $span x0 x1
+    if {$blocked_x1 <= $x0 || $blocked_x0 >= $x1} {
+      lappend remaining $span
+      continue
+    }
+    if {$blocked_x0 > $x0} {
+      lappend remaining [list $x0 $blocked_x0]
+    }
+    if {$blocked_x1 < $x1} {
+      lappend remaining [list $blocked_x1 $x1]
+    }
+  }
+  return $remaining
+}
+
+# merge overlapping intervals
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  return $merged
+}
+
+# build an array of TopVia2 cuts of the kit's exact size and space that fills a box
 proc top_via {block tech width height} {
   set cut 900
   set spacing 1060
   set enclosure 500
   set columns [expr {($width - 2 * $enclosure - $cut) / ($cut + $spacing) + 1}]
   set rows [expr {($height - 2 * $enclosure - $cut) / ($cut + $spacing) + 1}]
+  if {$columns < 1 || $rows < 1} {
+    return ""
+  }
   set name pad_strap_via_${columns}x${rows}
   set via [$block findVia $name]
   if {$via ne "NULL"} {
@@ -104,6 +175,7 @@ foreach inst [$block getInsts] {
   set net [$block findNet $net_name]
   set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
   set layer_name $pad_strap_layer($net_name)
+  set gap $finger_gap($layer_name)
   set pad_box [$inst getBBox]
   if {[$pad_box yMin] >= [$core yMax]} {
     set north 1
@@ -160,51 +232,112 @@ foreach inst [$block getInsts] {
           || [$shape xMin] - $spacing >= $pin_x1 || [$shape yMax] + $spacing <= $y0 || [$shape yMin] - $spacing >= $y1} {
         continue
       }
-      set blocked_x0 [expr {[$shape xMin] - $spacing}]
-      set blocked_x1 [expr {[$shape xMax] + $spacing}]
-      set remaining {}
-      foreach span $free {
-        lassign $span x0 x1
-        if {$blocked_x1 <= $x0 || $blocked_x0 >= $x1} {
-          lappend remaining $span
-          continue
-        }
-        if {$blocked_x0 > $x0} {
-          lappend remaining [list $x0 $blocked_x0]
-        }
-        if {$blocked_x1 < $x1} {
-          lappend remaining [list $blocked_x1 $x1]
-        }
-      }
-      set free $remaining
+      set free [cut_spans $free [expr {[$shape xMin] - $spacing}] [expr {[$shape xMax] + $spacing}]]
     }
   }
 
-  # draw one strap across each free span
+  # Find the net's own straps and vias that end on the ring here. A finger
+  # takes each of them whole, so that the strap is fed from the pad directly
+  # and leaves no narrow space, and the finger's via array keeps clear of
+  # theirs. Shapes inside a ring on the strap layer merge with it anyway.
+  set own {}
+  set own_cuts {}
+  foreach wire [$net getSWires] {
+    foreach shape [$wire getWires] {
+      if {$layer_name ni [shape_layers $shape] || [$shape xMax] + $gap <= $pin_x0
+          || [$shape xMin] - $gap >= $pin_x1 || [$shape yMax] + $gap <= $y0 || [$shape yMin] - $gap >= $y1} {
+        continue
+      }
+      if {$layer_name eq "TopMetal2" && [$shape yMin] >= $ring_y0 && [$shape yMax] <= $ring_y1} {
+        continue
+      }
+      lappend own [list [$shape xMin] [$shape xMax]]
+      if {[$shape isVia] && "TopVia2" in [shape_layers $shape]} {
+        lappend own_cuts [list [expr {[$shape xMin] - $cut_space}] [expr {[$shape xMax] + $cut_space}]]
+      }
+    }
+  }
+  set own [merge_spans $own]
+  set spans {}
+  foreach span $free {
+    lassign $span x0 x1
+    foreach strap $own {
+      lassign $strap strap_x0 strap_x1
+      if {$strap_x0 < $x0 && $strap_x1 + $gap > $x0} {
+        set x0 $strap_x0
+      }
+      if {$strap_x1 > $x1 && $strap_x0 - $gap < $x1} {
+        set x1 $strap_x1
+      }
+    }
+    lappend spans [list $x0 $x1]
+  }
+
+  # split each span into fingers, moving a gap off any own strap it comes near
   set swire [odb::dbSWire_create $net ROUTED]
   set layer [$tech findLayer $layer_name]
   set placed 0
-  foreach span $free {
+  set copper 0
+  set cuts 0
+  foreach span $spans {
     lassign $span x0 x1
     if {$x1 - $x0 < $min_width} {
       continue
     }
-    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
-    if {$layer_name ne "TopMetal2"} {
-      set via [top_via $block $tech [expr {$x1 - $x0}] [expr {$ring_y1 - $ring_y0}]]
-      odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 20 * 10}] [expr {($ring_y0 + $ring_y1) / 20 * 10}] STRIPE
+    set count [expr {($x1 - $x0 + $gap + $finger_width + $gap - 1) / ($finger_width + $gap)}]
+    set width [expr {($x1 - $x0 - ($count - 1) * $gap) / $count / 10 * 10}]
+    set edges [list $x0]
+    for {set finger 1} {$finger < $count} {incr finger} {
+      set gap_x0 [expr {$x0 + $finger * $width + ($finger - 1) * $gap}]
+      foreach strap $own {
+        lassign $strap strap_x0 strap_x1
+        if {$strap_x1 + $gap > $gap_x0 && $strap_x0 - $gap < $gap_x0 + $gap} {
+          set left [expr {$strap_x0 - 2 * $gap}]
+          set right [expr {$strap_x1 + $gap}]
+          set gap_x0 [expr {$gap_x0 - $left < $right - $gap_x0 ? $left : $right}]
+        }
+      }
+      lappend edges $gap_x0 [expr {$gap_x0 + $gap}]
     }
-    puts [format "pad strap: %s %s on %s, %.1f um wide at x %.2f, y %.2f to %.2f" [$inst getName] $net_name \
-      $layer_name [ord::dbu_to_microns [expr {$x1 - $x0}]] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
-      [ord::dbu_to_microns $y1]]
-    incr placed
+    lappend edges $x1
+    foreach {finger_x0 finger_x1} $edges {
+      if {$finger_x1 - $finger_x0 > $finger_limit || $finger_x1 - $finger_x0 < $min_width / 2} {
+        error [format "pad strap finger of %.2f um at x %.2f for [$inst getName] is out of range" \
+          [ord::dbu_to_microns [expr {$finger_x1 - $finger_x0}]] [ord::dbu_to_microns $finger_x0]]
+      }
+      odb::dbSBox_create $swire $layer $finger_x0 $y0 $finger_x1 $y1 STRIPE
+      incr copper [expr {$finger_x1 - $finger_x0}]
+      incr placed
+      if {$layer_name eq "TopMetal2"} {
+        continue
+      }
+
+      # cut arrays onto the ring beside those of the own straps
+      set via_spans [list [list $finger_x0 $finger_x1]]
+      foreach blocked $own_cuts {
+        set via_spans [cut_spans $via_spans {*}$blocked]
+      }
+      foreach via_span $via_spans {
+        lassign $via_span via_x0 via_x1
+        set via [top_via $block $tech [expr {$via_x1 - $via_x0}] [expr {$ring_y1 - $ring_y0}]]
+        if {$via eq ""} {
+          continue
+        }
+        odb::dbSBox_create $swire $via [expr {($via_x0 + $via_x1) / 20 * 10}] [expr {($ring_y0 + $ring_y1) / 20 * 10}] STRIPE
+        set params [$via getViaParams]
+        incr cuts [expr {[$params getNumCutCols] * [$params getNumCutRows]}]
+      }
+    }
   }
   if {$placed == 0} {
     error "no room for a strap from the $net_name ring to [$inst getName]"
   }
+  puts [format "pad strap: %s %s on %s, %d fingers, %.1f um of %.1f um pin, y %.2f to %.2f, %d TopVia2 cuts" \
+    [$inst getName] $net_name $layer_name $placed [ord::dbu_to_microns $copper] \
+    [ord::dbu_to_microns [expr {$pin_x1 - $pin_x0}]] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1] $cuts]
   incr pad_straps $placed
 }
-puts "pad strap: $pad_straps straps to the core supply pads"
+puts "pad strap: $pad_straps fingers to the core supply pads"
 
 # nothing of the grid on Metal2 to Metal5 in front of the SRAM pins, where their signals leave
 set channel_layers {Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
