@@ -11,3 +11,6 @@ route_eco,2026-12-20,6e698cb with uncommitted layout scripts,7_route,0.937,0.000
 route_margin,2026-12-20,fe96b2e with uncommitted layout scripts,8_finish,0.929,0.000,0.070,1,26,1086100
 signoff_first,2026-12-20,75e372b,8_finish,0.827,0.000,0.103,,,
 timing_pad_edges,2026-12-20,eb8d5c0,8_finish,0.516,0.000,0.117,,,
+bond_pads_in_rtl,2026-12-20,0a1efd7,8_finish,1.066,0.000,0.123,,26,
+hot_first_grid,2026-12-20,31ae30d,7_route,1.066,0.000,0.123,,26,
+hot_sram_straps,2026-12-20,31ae30d with the grid of the next commits,8_finish,1.061,0.000,0.104,,0,
