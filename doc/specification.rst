@@ -663,11 +663,17 @@ scales with current, and at the power-virus power the limit is therefore
 PHYs draw nothing from the core supply. The whole budget therefore belongs
 to the core grid and is not shared out between levels.
 
-The worst drop is expected mid-die, farthest from the pads, where the switch
-and its clock buffers gather. The first grid is measured and its IR map kept.
-The hot spots are then cleared with added straps and vias and by spreading
-the clock buffers there, and the second map is kept with the activity that
-made both. Both maps are drawn at 1.25 times the power-virus power.
+The worst drop was expected mid-die, farthest from the pads, where the
+switch and its clock buffers gather. The first grid's map put it instead on
+the east SRAM column, which holds eight of the ten SRAMs, and on the logic
+beside it: the SRAMs draw about three quarters of the core's power, and
+their current runs down TopMetal1 straps at 75.6 um from the north and
+south rings. The grid therefore adds a pair of TopMetal1 straps at a quarter
+pitch over each SRAM column. The worst clock buffer of the routed layout
+stands only 0.5 mV above the cells around it, so the clock buffers were not
+spread. The record "Supply pad straps and IR hot spots" in runs/ holds both
+maps, the activity that made them and the figures (routed, 1.25 times
+power-virus power: 13.64 mV before and 10.71 mV after on VDD, of 24 mV).
 
 Budgets
 -------
