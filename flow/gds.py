@@ -129,13 +129,14 @@ for instance in top.each_inst():
         top.shapes(memory_layer).insert(instance.bbox())
 
 
-def fill(name, sources, blocked, number, size_x, size_y, step_x, step_y):
+def fill(name, sources, blocked, number, size_x, size_y, step_x, step_y, offset=0.0):
     grid_layer = layout.layer(1001, 0)
     grid = layout.create_cell(f"grid_{name.replace(' ', '_')}")
     grid.shapes(grid_layer).insert(db.Box(0, 0, round(size_x / dbu), round(size_y / dbu)))
     columns = int(die.width() * dbu / step_x)
     rows = int(die.height() * dbu / step_y)
-    top.insert(db.CellInstArray(grid.cell_index(), db.Trans(die.left, die.bottom),
+    shift = round(offset / dbu)
+    top.insert(db.CellInstArray(grid.cell_index(), db.Trans(die.left + shift, die.bottom + shift),
                                 db.Vector(round(step_x / dbu), 0), db.Vector(0, round(step_y / dbu)), columns, rows))
     processor = db.TilingProcessor()
     processor.dbu = dbu
@@ -165,9 +166,9 @@ def drawn(number):
 
 
 # Metal1 to Metal5, off the SRAMs below Metal5. The routed core leaves few
-# gaps for the large shapes, so smaller ones go between them, or the 800 um
-# windows over the core stay under 25%. Metal2, the most crowded, gets a
-# third size.
+# gaps for the large shapes, so 1 um squares go between them, on two grids
+# half a step apart, or some 800 um windows over the core stay under 25%.
+# The kit's rules allow no fill narrower than 1 um, and 0.42 um of space.
 no_metal_fill = {"trans": (26, 0), "no_metal_fill": (160, 0)}
 for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]:
     blocked = "nofill + trans.sized(1000) + no_metal_fill + black_box"
@@ -175,11 +176,9 @@ for name, number in [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 5
         blocked += " + memory"
     sources = {**drawn(number), **no_metal_fill, "filled": (number, 22)}
     fill(name, sources, f"(drawn + pin + slit).sized(600) + {blocked}", number, 3.0, 3.0, 4.2, 4.2)
-    fill(f"{name} small", sources, f"(drawn + pin + slit).sized(450) + filled.sized(600) + {blocked}",
-         number, 1.0, 1.0, 1.6, 1.6)
-    if name == "Metal2":
-        fill(f"{name} smallest", sources, f"(drawn + pin + slit).sized(450) + filled.sized(450) + {blocked}",
-             number, 0.6, 0.6, 1.05, 1.05)
+    for grid_name, offset in [("small", 0.0), ("small shifted", 0.725)]:
+        fill(f"{name} {grid_name}", sources, f"(drawn + pin + slit).sized(450) + filled.sized(450) + {blocked}",
+             number, 1.0, 1.0, 1.45, 1.45, offset)
 
 # TopMetal1 and TopMetal2, 3 um off their wires
 for name, number in [("TopMetal1", 126), ("TopMetal2", 134)]:
