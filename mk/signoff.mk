@@ -4,11 +4,14 @@ SIGNOFF_CONFIG := signoff/sata_pm.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
 SIGNOFF_OWN    ?= scan-flush reset-xcheck utilization clock-report ir-maps check-floorplan check-views
 
+# --record renews runs/signoff.csv from this run
+SIGNOFF_ARGS   ?=
+
 .PHONY: signoff signoff-command
 
 # the sign-off command on the finished layout
 signoff-command: handoff
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/sata_pm
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sata_pm
 
 # the layout, the command and the project's own checks; every one runs, and any failure fails
 signoff:
