@@ -19,9 +19,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sign-off's function checks on the RTL and the bench
+# sign-off's function checks on the RTL and the bench, coverage included
 ci-function:
-	signoff run signoff/sata_pm.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff
+	signoff run signoff/sata_pm.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
 
 # PHY views against their generator and the interface budget
 ci-views: check-views check-views-bad
