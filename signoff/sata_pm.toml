@@ -176,3 +176,11 @@ reason = "the board's 5 pF on each output pad lies above the pad's Liberty max_c
 name = "scan_in*"
 modes = ["func", "bist"]
 input_ns = [0.0, 0.0]
+
+# Nor has scan_out, whose output delay there is zero. A chain may end on a flop
+# whose clock is stopped in that mode (the BIST collars' in func), and the
+# port is then timed by the SDC's bound from register to pad alone.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
