@@ -27,6 +27,17 @@ gatesyn ref --top "$FLOW_TOP" "${lib_args[@]}" "${box_args[@]}" -G "DESCRIPTOR_D
   --all-boxes --remove-port scan_out --findings "$folder/in/ref.findings" --threads "$FLOW_THREADS" \
   -o "$folder/in/ref.v" $FLOW_RTL > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; exit 1; }
 
+# The bond pads are metal alone, and the layout netlist leaves them out as
+# cover cells, so the reference drops them too.
+python3 - "$folder/in/ref.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+text, removed = re.subn(r"\n\s*bondpad_\w+\s+\S+\s*\([^;]*\);", "", text)
+if removed != 55:
+    sys.exit("removed %d bond pads from the reference, not 55" % removed)
+open(sys.argv[1], "w").write(text)
+EOF
+
 # copy of the netlist without the scan outputs and the bond pads, which are
 # layout only
 python3 - "$netlist" "$folder/in/net.v" <<'EOF'
