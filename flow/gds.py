@@ -194,9 +194,15 @@ blocked = ("outline.sized(1600) + (nwell.sized(1000) - nwell.sized(-1000)) + (bu
            " + pwell_block.sized(1500) + activ_nofill"
            " + (_tile.sized(10000) - inside).sized(2000)")
 fill("Activ", front, blocked, 1, 3.4, 3.4, 5.0, 5.0)
+
+# GatPoly fill that meets Activ fill must pass its edges by 0.18 um (GFil.j),
+# so a square 0.2 um larger covers each Activ square where it may, and the
+# plain GatPoly fill keeps off both.
+front.update({"activ_fill": (1, 22), "filled": (5, 22)})
 blocked = ("outline.sized(1600) + (nwell.sized(1100) - nwell.sized(-1100)) + (buried.sized(1100) - buried.sized(-1100))"
            " + gatpoly_nofill + (_tile.sized(10000) - inside).sized(2000)")
-fill("GatPoly", front, blocked, 5, 5.0, 1.4, 6.6, 2.5)
+fill("GatPoly over Activ", front, f"{blocked} + (_tile.sized(10000) - activ_fill.sized(200))", 5, 3.8, 3.8, 5.0, 5.0, -0.2)
+fill("GatPoly", front, f"{blocked} + activ_fill.sized(300) + filled.sized(800)", 5, 5.0, 1.4, 6.6, 2.5)
 for index in (outline_layer, black_box_layer, memory_layer, inside_layer):
     layout.clear_layer(index)
     layout.delete_layer(index)
