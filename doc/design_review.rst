@@ -231,7 +231,11 @@ exists but has not yet been seen to pass, or does not yet stage the case. An
      - Open. The sign-off power run uses the bench's virus window (all five
        links at line rate both ways with random payload) plus the SRAM
        charge. No correction is made yet for the logic of each path.
-     - Sign-off power and IR drop, not yet run.
+     - Sign-off's power and ir checks, on the bench's virus window with the
+       SRAM charge: 124 mW, and 8.67 mV (VDD) and 8.10 mV (VSS) of drop at
+       that power, 0.72% against 1.6%, in the whole run of commit 64a2a04.
+       With every port's logic busy the drop would be higher by an amount
+       that has not been estimated.
      - open
    * - S5
      - A port link reset can change core logic asynchronously, in the
