@@ -149,7 +149,8 @@ ir-maps: $(IR_DIR)/instances.tsv
 # four times the loads must break the limit
 ir-maps-bad: $(IR_DIR)/instances.tsv
 	@mkdir -p $(OWN_DIR)/ir_bad
-	@awk -F'\t' -v OFS='\t' 'NR == 1 {print; next} {$$3 = 4 * $$3; print}' $< > $(OWN_DIR)/ir_bad/instances.tsv
+	@awk -F'\t' -v OFS='\t' 'NR == 1 {for (i = 1; i <= NF; i++) if ($$i ~ /^(power_mw|total_mw|power|total_w)$$/) column = i; print; next} \
+	  {$$column = 4 * $$column; print} END {if (!column) exit 1}' $< > $(OWN_DIR)/ir_bad/instances.tsv
 	@if IR_STEP=grid IR_DEF=$(IR_DEF) IR_DIR=$(OWN_DIR)/ir_bad IR_POWER_TABLE=$(OWN_DIR)/ir_bad/instances.tsv \
 	  QT_QPA_PLATFORM=offscreen $(OWN_OPENROAD) scripts/ir_maps.tcl > $(OWN_DIR)/ir_bad/grid.log 2>&1; then \
 	  echo "ir-maps-bad: the check passed four times the load"; exit 1; fi

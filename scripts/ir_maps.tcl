@@ -134,8 +134,15 @@ set table [open $power_table]
 set header [split [gets $table] "\t"]
 set name_column [lsearch -exact $header instance]
 set power_column [lsearch -regexp $header {^(power_mw|total_mw|power)$}]
+set power_scale 1.0
+
+# Sign-off's own table gives watts.
+if {$power_column < 0} {
+  set power_column [lsearch -exact $header total_w]
+  set power_scale 1000.0
+}
 if {$name_column < 0 || $power_column < 0} {
-  puts "ir: FAIL, $power_table has no instance and power_mw columns: $header"
+  puts "ir: FAIL, $power_table has no instance column and no power_mw or total_w column: $header"
   exit 1
 }
 array set load_mw {}
@@ -148,7 +155,7 @@ while {[gets $table line] >= 0} {
     puts "ir: FAIL, $power_table line $line_number: no power in {$line}"
     exit 1
   }
-  set load_mw([string map {\\ {}} [lindex $fields $name_column]]) $power
+  set load_mw([string map {\\ {}} [lindex $fields $name_column]]) [expr {$power * $power_scale}]
 }
 close $table
 puts "ir: [array size load_mw] instance powers from $power_table"
