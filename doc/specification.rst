@@ -566,12 +566,10 @@ Die and core
 ~~~~~~~~~~~~
 
 The core is square at 52% utilization of standard cells and SRAMs over the
-core area, and is fixed at RTL freeze. The floorplan script derives it from
-the synthesized netlist each time it runs and prints the derivation. A first
-estimate of 0.78 mm2 of cells, about 24 um2 a cell over 32,000 cells, gave a
-core of 1.83 mm. The depth 4 netlist of the RTL that run ``trial4_depth4``
-placed (that of commit 1c58c31, 38,521 cells with buffers and ties) gives
-the following.
+core area. The floorplan script derives it from the synthesized netlist each
+time it runs and prints the derivation. The outline below is that of the
+frozen RTL (see the README), whose netlist has 38,471 cells and 9,967
+registers, and is now fixed.
 
 .. list-table::
    :header-rows: 1
@@ -581,40 +579,38 @@ the following.
      - area
      - basis
    * - standard cells after synthesis
-     - 0.762 mm2
+     - 765,940 um2
      - netlist
-   * - scan flops in place of plain flops (9,870 flops)
-     - +0.143 mm2
+   * - scan flops in place of plain flops (9,967 flops)
+     - +144,673 um2
      - scan twins' areas
    * - clock tree and repair, 20% of the above
-     - +0.181 mm2
+     - +182,123 um2
      - allowance
    * - standard cells expected
-     - 1.086 mm2
+     - 1,092,735 um2
      -
    * - ten SRAMs, 702.83 x 136.97 um each
-     - 0.963 mm2
+     - 962,666 um2
      - macro LEF
-   * - core at 52%, (1.086 + 0.963) / 0.52
-     - 3.939 mm2
+   * - core at 52%, (1,092,735 + 962,666) / 0.52
+     - 3,952,696 um2
      -
-   * - core side, square root, on the row and site grid
-     - 1.985 x 1.988 mm
-     -
+   * - core, on the row and site grid
+     - 1,988.16 x 1,988.28 um
+     - 3,953,019 um2
 
 The die is square and set by whichever needs more. The pad ring is 320 um
 deep (a 180 um I/O cell, a 70 um bond pad and 70 um to the seal ring). The
 north edge holds 24 sites of 80 um with 5 um between them, and the pads ask
 for 2,035 + 2 x 320 + 2 x 5 = 2,685 um. The core asks for its side plus the
-ring and 60 um of space on each side, 1,988 + 2 x (320 + 60) = 2,748 um. The
-die is therefore 2.749 mm square. These figures move with the netlist and
-with ``DESCRIPTOR_DEPTH`` until RTL freeze.
+ring and 60 um of space on each side, 1,988 + 2 x (320 + 60) = 2,748.3 um.
+The die is therefore 2,749 x 2,749 um, 7,557,001 um2, with the core from
+(380.16, 378.00) to (2,368.32, 2,366.28) um.
 
-The Trial placement record quotes a core of 2,000 um and a die of 2,764 um
-for run ``trial4_depth4``. Those are the floorplan's figures for the depth 8
-netlist (run ``trial2_depth8``, 10,161 flops). The 965,912 um2 of cells
-that ``trial4_depth4`` placed at 48.9% utilization fit the core in the table
-above, and would give 48.1% in a core of 2,000 um.
+The clock tree and repair added less than the 20% allowance, so the routed
+core holds less than 52%. The utilization check of ``make signoff`` prints
+the figure for the routed layout.
 
 Bands
 ~~~~~

@@ -14,3 +14,4 @@ timing_pad_edges,2026-12-20,eb8d5c0,8_finish,0.516,0.000,0.117,,,
 bond_pads_in_rtl,2026-12-20,0a1efd7,8_finish,1.066,0.000,0.123,,26,
 hot_first_grid,2026-12-20,31ae30d,7_route,1.066,0.000,0.123,,26,
 hot_sram_straps,2026-12-20,31ae30d with the grid of the next commits,8_finish,1.061,0.000,0.104,,0,
+signoff_second,2026-12-21,64a2a04,8_finish,0.567,0.000,0.132,,0,1089350
