@@ -27,7 +27,7 @@ ci-function:
 ci-views: check-views check-views-bad
 
 # unit benches of the edge units, the core and the shared units
-ci-units: unit-edges unit-core unit-shared
+ci-units: unit-edges unit-core unit-core-mutants unit-shared
 
 # the flow through placement with its checks
 ci-flow-checks: ci-flow

@@ -47,3 +47,52 @@ $(UNIT_CORE_DIR)/Vcore_unit_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
 		+define+FUNCTIONAL --top-module core_unit_tb \
 		--Mdir $(UNIT_CORE_DIR)/obj -o ../Vcore_unit_tb \
 		$(UNIT_CORE_RTL) $(UNIT_CORE_BENCH) $(UNIT_CORE_MODELS)
+
+# Survivors of the mutation run, each rebuilt from a mutated copy of the RTL.
+# A target passes only when the bench runs to its end and the named check
+# fails on the mutated port. A build failure or a crash fails the target.
+UNIT_CORE_MUTANTS := 110 25
+
+unit-core-mutant110: MUTANT_FILES := rtl/frame_engine.sv
+unit-core-mutant110: MUTANT_LINES := 1
+unit-core-mutant110: MUTANT_CHECK := FAIL drive 3 frame engine ends each non-data FIS on the beat of its last Dword
+
+unit-core-mutant25: MUTANT_FILES := rtl/link_control.sv rtl/pm_port.sv
+unit-core-mutant25: MUTANT_LINES := 5
+unit-core-mutant25: MUTANT_CHECK := FAIL drive 1 link control goes from SEND straight to SYNC after each answer
+
+.PHONY: unit-core-mutants $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))
+unit-core-mutants: $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))
+
+$(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS)): unit-core-mutant%: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH) tests/cases/mutant%.sed
+	@dir=$(UNIT_CORE_DIR)_mutant$*; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	echo "unit-core-mutant$*: mutating $(MUTANT_FILES) with tests/cases/mutant$*.sed"; \
+	changed=0; \
+	for file in $(MUTANT_FILES); do \
+	  sed -f tests/cases/mutant$*.sed $$file > $$dir/rtl/$$(basename $$file); \
+	  changed=$$((changed + $$(diff $$file $$dir/rtl/$$(basename $$file) | grep -c '^>'))); \
+	done; \
+	if [ $$changed -ne $(MUTANT_LINES) ]; then \
+	  echo "unit-core-mutant$*: the script changed $$changed lines, not $(MUTANT_LINES)"; exit 1; \
+	fi; \
+	sources=""; \
+	for file in $(UNIT_CORE_RTL); do \
+	  if [ -f $$dir/rtl/$$(basename $$file) ]; then sources="$$sources $$dir/rtl/$$(basename $$file)"; \
+	  else sources="$$sources $$file"; fi; \
+	done; \
+	echo "unit-core-mutant$*: building the core bench in $$dir"; \
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  +define+FUNCTIONAL --top-module core_unit_tb --Mdir $$dir/obj -o ../Vcore_unit_tb \
+	  $$sources $(UNIT_CORE_BENCH) $(UNIT_CORE_MODELS) > $$dir/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $$dir/build.log; echo "unit-core-mutant$*: FAILED, the mutant did not build"; exit 1; }; \
+	echo "unit-core-mutant$*: running +test=basic"; \
+	$$dir/Vcore_unit_tb +test=basic > $$dir/run.log 2>&1; status=$$?; \
+	grep -E '^FAIL|^[0-9]+ passed, [0-9]+ failed$$' $$dir/run.log; \
+	if [ $$status -ne 0 ]; then echo "unit-core-mutant$*: FAILED, the bench exited with $$status"; exit 1; fi; \
+	if ! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$dir/run.log; then \
+	  echo "unit-core-mutant$*: FAILED, the bench did not end with failed checks"; exit 1; fi; \
+	if grep -q '^FAIL watchdog' $$dir/run.log; then \
+	  echo "unit-core-mutant$*: FAILED, the bench ran into its watchdog"; exit 1; fi; \
+	if ! grep -q '^$(MUTANT_CHECK)' $$dir/run.log; then \
+	  echo "unit-core-mutant$*: FAILED, no line '$(MUTANT_CHECK)'"; exit 1; fi; \
+	echo "unit-core-mutant$*: the mutant is caught"

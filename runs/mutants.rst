@@ -37,12 +37,24 @@ in control logic. Four survived.
        ``+withdraw_offset=14 +withdraw_tries=3``.
      - equivalent by reasoning, not proved, listed
    * - 25
-     - Drive 1's link control sends R_RDY for one core cycle too long after
-       the far end's answer (survivor 24 of the earlier list). The
-       turnaround stays within the specification's bound of 10 transmit
-       cycles (Budgets, Link turnaround), so no honest check catches it.
-       Run ``collision_data`` gave 9 or 10 on the mutant and never 11.
-     - survives, listed
+     - On the far end's R_OK or R_ERR, drive 1's link control commands
+       R_RDY for one core cycle and SYNC only in the next (``TX_SYNC`` in
+       XMIT_WAIT becomes ``TX_R_RDY``), where the specification's state
+       table (Link control) goes from the frame straight to SYNC. The
+       transmit back end takes a command after two equal samples on the
+       transmit clock, so the R_RDY never reaches the pins and SYNC leaves
+       at most one transmit cycle later, within the bound of 10 transmit
+       cycles (Budgets, Link turnaround). The chip bench, which sees only
+       the pins, cannot catch it (run ``collision_data`` gave 9 or 10 on
+       the mutant and never 11). The core unit bench now checks on every
+       port that the command goes from SEND straight to SYNC after each
+       answer, and that SYNC is commanded exactly 3 core cycles after R_OK
+       or R_ERR reaches the link control (designed timing, a regression
+       check). ``make unit-core-mutant25`` builds that bench with the
+       mutation on drive 1 alone (tests/cases/mutant25.sed), and both
+       checks fail there: 2 of 2 frames with command 2 (R_RDY) instead of
+       SYNC, and 4 cycles instead of 3.
+     - killed by the core unit bench, survives sign-off's mutants check
    * - 105
      - Equivalent (survivor 106 of the earlier list). ``port_b`` only
        matters with ``step_valid`` or ``compare_valid`` set, which are low
@@ -51,14 +63,29 @@ in control logic. Four survived.
        was proved from reset by ``abc pdr`` (330 s).
      - equivalent, proved
    * - 110
-     - Not simulated, found by reasoning. With the mutation, a stream whose
-       read pointer is two words from the frame's end issues its last read
-       without the end tag. In the next cycle the pointer is one word from
-       the end, so an end-only beat closes the frame and pops its
-       descriptor one core cycle late. The frame carries the same Dwords,
-       and the bench has no check that resolves one core cycle of upstream
-       latency on drive 3.
-     - not killed, listed
+     - With the mutation, drive 3's reader issues the last read of a frame
+       whose end is known without the end tag, and an end-only beat one
+       core cycle later closes the frame and pops its descriptor. The frame
+       carries the same Dwords. Only frames whose end marker is in before
+       the reader reaches their end show it (every non-data FIS), because a
+       Data FIS read while it still arrives ends on a beat of its own in
+       the RTL too. The chip bench has no check that resolves one core
+       cycle behind the transmit clock crossing. The core unit bench now
+       checks on every port that each non-data FIS leaves the frame engine
+       with its end flag on the beat of its last Dword (designed timing, a
+       regression check, since the specification gives no cycle for it).
+       ``make unit-core-mutant110`` builds that bench with the mutation on
+       drive 3 alone (tests/cases/mutant110.sed), and the check fails
+       there: 1 of 1 non-data FIS ended 1 core cycle after its last Dword.
+     - killed by the core unit bench, survives sign-off's mutants check
+
+The unit bench figures of rows 25 and 110 come from ``make unit-core
+unit-core-mutants`` on the RTL of commit 3aaa7d5, where survivor 110's
+line is rtl/frame_engine.sv:282: the plain bench gave 73 passed and 0
+failed, the mutant 110 bench 43 passed and 1 failed, and the mutant 25
+bench 42 passed and 2 failed. Each mutant target passes only when the
+named check fails on the mutated port, and it was seen to fail with a
+wrong check name and with a wrong count of changed lines.
 
 New cases in run ``data_hold``:
 
@@ -108,7 +135,9 @@ The first two were not simulated on the chip's bench.
 Not run
 -------
 
-No case kills survivor 110, and survivor 18 is not proved equivalent. The
+Survivors 25 and 110 are killed only by the core unit bench (``make
+unit-core-mutants``, run in CI with the unit benches), which sign-off's
+mutants check does not run, and survivor 18 is not proved equivalent. The
 new checks of the window overflow case were not seen to fail on a mutated
 copy of the RTL, and no mutant of that run fell in the window overflow
 logic.

@@ -204,6 +204,119 @@ module core_unit_tb;
     end
   end
 
+  // End of each frame read out and of each frame sent
+  int stored_frames[5];
+  int stored_late[5];
+  int sent_frames[5];
+  int sent_not_sync[5];
+  int answer_timed[5];
+  int answer_cycles_min[5];
+  int answer_cycles_max[5];
+
+  function automatic string port_name(input int port);
+    return (port == 4) ? "host" : $sformatf("drive %0d", port);
+  endfunction
+
+  for (genvar p = 0; p < 5; p++) begin : g_end_watch
+    logic       core_reset;
+    bit         reading;
+    bit         reading_nondata;
+    int         last_dword_age;
+    logic [3:0] command_last = pm_pkg::TX_SYNC;
+    bit         sending;
+    bit         answered;
+    int         answer_age;
+
+    assign core_reset = !dut.core_rst_n || dut.g_port[p].u_port.port_reset;
+
+    initial begin
+      stored_frames[p]     = 0;
+      stored_late[p]       = 0;
+      sent_frames[p]       = 0;
+      sent_not_sync[p]     = 0;
+      answer_timed[p]      = 0;
+      answer_cycles_min[p] = 1000;
+      answer_cycles_max[p] = -1;
+    end
+
+    // A non-data FIS is read out only once its marker is in, so its end flag
+    // must ride on the beat of its last Dword. A Data FIS read while it still
+    // arrives may end on a beat of its own.
+    always @(negedge core_clk) begin
+      if (core_reset) begin
+        reading = 1'b0;
+      end else begin
+        if (dut.g_port[p].u_port.out_valid) begin
+          last_dword_age = 0;
+          if (dut.g_port[p].u_port.out_first) begin
+            reading         = 1'b1;
+            reading_nondata = (dut.g_port[p].u_port.out_data[7:0] != pm_pkg::FIS_DATA);
+          end
+        end else begin
+          last_dword_age++;
+        end
+        if (dut.g_port[p].u_port.out_end) begin
+          if (reading && reading_nondata) begin
+            stored_frames[p]++;
+            if (!dut.g_port[p].u_port.out_valid) begin
+              stored_late[p]++;
+              if (stored_late[p] <= 3) begin
+                $display("%s frame engine: end flag %0d core cycles after the last Dword of a non-data FIS at %0t",
+                         port_name(p), last_dword_age, $time);
+              end
+            end
+          end
+          reading = 1'b0;
+        end
+      end
+    end
+
+    // After the far end's R_OK or R_ERR, or its SYNC, the link control goes
+    // from SEND to SYNC. Only R_OK and R_ERR are timed, because a SYNC that
+    // aborts a frame still being sent waits for its end.
+    always @(negedge core_clk) begin
+      logic [3:0] command;
+      logic [3:0] far_code;
+      command  = dut.g_port[p].u_port.tx_cmd;
+      far_code = dut.g_port[p].u_port.rx_prim_sync;
+      if (core_reset) begin
+        sending  = 1'b0;
+        answered = 1'b0;
+      end else begin
+        if (answered) begin
+          answer_age++;
+        end
+        if (command == pm_pkg::TX_SEND) begin
+          sending = 1'b1;
+          if (!answered && (far_code == pm_pkg::RX_R_OK || far_code == pm_pkg::RX_R_ERR)) begin
+            answered   = 1'b1;
+            answer_age = 0;
+          end
+        end else if (sending) begin
+          if (command_last == pm_pkg::TX_SEND) begin
+            sent_frames[p]++;
+            if (command != pm_pkg::TX_SYNC) begin
+              sent_not_sync[p]++;
+              if (sent_not_sync[p] <= 3) begin
+                $display("%s link control: command %0d instead of SYNC after the answer at %0t", port_name(p), command, $time);
+              end
+            end
+          end
+          if (command == pm_pkg::TX_SYNC) begin
+            if (answered) begin
+              answer_timed[p]++;
+              answer_cycles_min[p] = (answer_age < answer_cycles_min[p]) ? answer_age : answer_cycles_min[p];
+              answer_cycles_max[p] = (answer_age > answer_cycles_max[p]) ? answer_age : answer_cycles_max[p];
+            end
+            sending  = 1'b0;
+            answered = 1'b0;
+          end
+        end
+      end
+      command_last = command;
+    end
+  end
+
   // far end access by index
   function automatic int received_count(input int port);
     case (port)
@@ -804,6 +917,33 @@ module core_unit_tb;
 
     check(gray_jumps == 0 && gray_steps > 0,
           $sformatf("every Gray pointer moves by at most one bit a cycle (%0d steps, %0d jumps)", gray_steps, gray_jumps));
+
+    // End of each frame, every port. Every port has such frames in the basic
+    // group, while another single group may leave a port without any.
+    for (int p = 0; p < 5; p++) begin
+      string name[3];
+      int    seen[3];
+      bit    good[3];
+      name[0] = $sformatf("%s frame engine ends each non-data FIS on the beat of its last Dword (%0d FISes, %0d late; designed timing, regression check)",
+                          port_name(p), stored_frames[p], stored_late[p]);
+      seen[0] = stored_frames[p];
+      good[0] = (stored_late[p] == 0);
+      name[1] = $sformatf("%s link control goes from SEND straight to SYNC after each answer (%0d frames, %0d not; Specification, Link control)",
+                          port_name(p), sent_frames[p], sent_not_sync[p]);
+      seen[1] = sent_frames[p];
+      good[1] = (sent_not_sync[p] == 0);
+      name[2] = $sformatf("%s link control commands SYNC 3 core cycles after R_OK or R_ERR reaches it (%0d of %0d frames, %0d to %0d cycles; designed timing, regression check)",
+                          port_name(p), answer_timed[p], sent_frames[p], answer_cycles_min[p], answer_cycles_max[p]);
+      seen[2] = answer_timed[p];
+      good[2] = (answer_cycles_min[p] == 3 && answer_cycles_max[p] == 3);
+      for (int n = 0; n < 3; n++) begin
+        if (seen[n] == 0 && only != "all" && only != "basic") begin
+          $display("NOT RUN %s, no such frame in this group", name[n]);
+        end else begin
+          check(seen[n] > 0 && good[n], name[n]);
+        end
+      end
+    end
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
