@@ -305,5 +305,10 @@ you:
   more net capacitance than the sign-off command's (see Hand-off views).
 - The middle VSS pads (``u_pad_vss_1`` and ``u_pad_vss_4``) reach the core
   ring through 24 TopVia2 cuts instead of 48, because the grid's straps over
-  the switch band end in front of them. The IR maps include this; current
-  density was not computed.
+  the switch band end in front of them. The IR maps include this. At 1.25
+  times the composed virus those cuts carry at most 0.58 mA each against
+  the kit's 10 mA, and every grid wire and via is within its DC current
+  limit, the worst a Metal1 rail at 38% (``make em-virus``, record "Current
+  density of the grid at 1.25 times the composed virus"). The cut limits
+  are applied per cut, as the kit's process specification gives them, and
+  no temperature derating, peak or RMS current was applied.

@@ -29,5 +29,5 @@ ci-views: check-views check-views-bad
 # unit benches of the edge units, the core and the shared units
 ci-units: unit-edges unit-core unit-core-mutants unit-shared
 
-# the flow through placement with its checks
-ci-flow-checks: ci-flow
+# the flow through placement with its checks, and the bad cases of the grid's current judge
+ci-flow-checks: ci-flow em-virus-bad

@@ -12,8 +12,9 @@ VIRUS_SAIF     := $(foreach path,$(VIRUS_PATHS),$(VIRUS_DIR)/$(path)/activity.sa
 VIRUS_POWER    := $(foreach path,$(VIRUS_PATHS),$(VIRUS_DIR)/$(path)/instances.tsv)
 VIRUS_MODELS   := $(OWN_MODELS) views/bondpad_70x70.v
 VIRUS_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VIRUS_EM_LEF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
-.PHONY: virus-windows virus-activity virus-power virus-compose virus-compose-bad ir-virus ir-virus-spots
+.PHONY: virus-windows virus-activity virus-power virus-compose virus-compose-bad ir-virus ir-virus-spots em-virus em-virus-bad
 .SECONDARY: $(VIRUS_SAIF) $(VIRUS_POWER)
 
 # window of one path on the RTL
@@ -88,3 +89,29 @@ ir-virus: $(VIRUS_DIR)/virus_power.tsv
 ir-virus-spots: ir-virus
 	@set -o pipefail; python3 scripts/ir_spots.py --ir-dir $(VIRUS_DIR)/ir --def $(VIRUS_DEF) \
 	  --power $(VIRUS_DIR)/virus_power.tsv | tee $(VIRUS_DIR)/ir/spots.txt
+
+# current density of the grid at 1.25 times the composed virus, against the kit's DC limits
+em-virus: $(VIRUS_DIR)/virus_power.tsv
+	@mkdir -p $(VIRUS_DIR)/em
+	@set -o pipefail; IR_STEP=grid IR_DEF=$(VIRUS_DEF) IR_DIR=$(VIRUS_DIR)/em IR_POWER_TABLE=$< IR_SRAM_CHARGED=1 IR_EM=1 \
+	  QT_QPA_PLATFORM=offscreen $(OWN_OPENROAD) scripts/ir_maps.tcl 2>&1 | tee $(VIRUS_DIR)/em/grid.log \
+	  | grep -E '^ir:|Worstcase IR drop|Maximum current'
+	@set -o pipefail; python3 scripts/em_check.py --lef $(VIRUS_EM_LEF) \
+	  $(foreach net,VDD VSS,--rail $(net) $(VIRUS_DIR)/em/$(net).em.csv $(VIRUS_DIR)/em/$(net).shapes.tsv) \
+	  --via-table '$(VIRUS_DIR)/em/{net}.vias.tsv' | tee $(VIRUS_DIR)/em/check.txt
+
+# A strap over its limit and a current file with a cut line must each stop
+# the check.
+em-virus-bad:
+	@mkdir -p $(VIRUS_DIR)/em_bad
+	@for case in over_limit unparsed; do \
+	  if python3 scripts/em_check.py --lef $(VIRUS_EM_LEF) \
+	    --rail VSS tests/cases/em_$$case.csv tests/cases/em_shapes.tsv > $(VIRUS_DIR)/em_bad/$$case.log 2>&1; then \
+	    echo "em-virus-bad: $$case passed"; exit 1; fi; \
+	  grep '^em: FAIL' $(VIRUS_DIR)/em_bad/$$case.log; \
+	done
+	@grep -q 'over their DC limit' $(VIRUS_DIR)/em_bad/over_limit.log \
+	  || { echo "em-virus-bad: over_limit failed for another reason"; exit 1; }
+	@grep -q 'unparsed line' $(VIRUS_DIR)/em_bad/unparsed.log \
+	  || { echo "em-virus-bad: unparsed failed for another reason"; exit 1; }
+	@echo "em-virus-bad: both bad cases fail as they must"

@@ -297,8 +297,45 @@ foreach net_name {VDD VSS} {
     }
   }
 
+  # Write the current of each grid segment and via, when asked for. The
+  # solver's file gives no width and no cut count, so the rail's special
+  # wires and via shapes are written beside it, in database units.
+  set em_options {}
+  if {[info exists ::env(IR_EM)] && $::env(IR_EM)} {
+    set em_options [list -enable_em -em_outfile $out_dir/$net_name.em.csv]
+    file delete $out_dir/$net_name.em.csv
+    set shapes [open $out_dir/$net_name.shapes.tsv w]
+    puts $shapes "dbu\t[$block getDbUnitsPerMicron]"
+    puts $shapes "kind\tlayer\txmin\tymin\txmax\tymax\tvia\tname"
+    set via_count 0
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          puts $shapes [format "wire\t%s\t%d\t%d\t%d\t%d\t-\t-" [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          continue
+        }
+        incr via_count
+        lassign [$box getViaXY] via_x via_y
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        foreach via_box [$via getBoxes] {
+          set layer [$via_box getTechLayer]
+          puts $shapes [format "%s\t%s\t%d\t%d\t%d\t%d\t%d\t%s" \
+            [expr {[$layer getType] eq "CUT" ? "cut" : "enclosure"}] [$layer getName] \
+            [expr {$via_x + [$via_box xMin]}] [expr {$via_y + [$via_box yMin]}] \
+            [expr {$via_x + [$via_box xMax]}] [expr {$via_y + [$via_box yMax]}] $via_count [$via getName]]
+        }
+      }
+    }
+    close $shapes
+    puts "ir: $net_name special wires and $via_count vias in $out_dir/$net_name.shapes.tsv"
+  }
+
   analyze_power_grid -net $net_name -vsrc $vsrc_file -voltage_file $out_dir/$net_name.voltage.csv \
-    -error_file $out_dir/$net_name.errors.txt
+    -error_file $out_dir/$net_name.errors.txt {*}$em_options
 
   # worst drop at a cell's supply pin
   set voltages [open $out_dir/$net_name.voltage.csv]
