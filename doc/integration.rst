@@ -290,10 +290,8 @@ What stays open
 
 The README gives the state of the last whole sign-off, and
 ``signoff/pending`` lists any item that failed in it, with its figure and
-cause. After the third whole sign-off (commit 7ada331) these matter to
-you:
+cause. In release 1.0 (commit fe7cf9c) these matter to you:
 
-- The release run has not been made, so there is no release 1.0.
 - The host link's throughput is measured with link models that answer
   within 3 slots (97.07% downstream). With drives that take the link
   layer's longest answer times, the Specification's write budget gives

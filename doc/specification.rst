@@ -810,7 +810,8 @@ grid changed, the drop falls to 7.82 mV on VDD and 7.25 mV on VSS. The
 record "Grid over the switch band and its IR maps" in runs/ holds both
 maps. On the layout of the third whole sign-off (commit 7ada331), with
 the virus composed again on its own netlist (133.85 mW), 1.25 times the
-virus drops 7.82 mV on VDD and 7.26 mV on VSS, against 24 mV.
+virus drops 7.82 mV on VDD and 7.26 mV on VSS, against 24 mV. The build
+of release 1.0 (commit fe7cf9c) gave the same virus and the same drops.
 
 Budgets
 -------

@@ -20,3 +20,4 @@ shift_hold_after,2026-12-21,a2177ae with the fixed outline and chain ends and ro
 route_classes_before,2026-12-21,a2177ae,8_finish,0.567,0.000,0.132,,0,
 route_classes_after,2026-12-21,a2177ae with the routing margins and the ECO stage,8_finish,0.636,0.000,0.120,,0,
 signoff_third,2026-12-21,7ada331,signoff,0.629,0.000,0.090,,0,1068600
+release_1_0,2026-12-21,fe7cf9c,signoff,0.629,0.000,0.090,,0,1068600
