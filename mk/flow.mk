@@ -188,6 +188,11 @@ check-junctions-bad:
 equivalence: $(FLOW_DIR)/5_2_place.odb
 	@$(call run_equivalence,$(FLOW_DIR)/5_2_place.v,$(FLOW_DIR)/equivalence)
 
+# equivalence of the routed netlist with the RTL
+.PHONY: equivalence-routed
+equivalence-routed: $(FLOW_DIR)/8_finish.odb
+	@$(call run_equivalence,$(FLOW_DIR)/8_finish.v,$(FLOW_DIR)/equivalence_routed)
+
 # sign-off's early checks on the placed design
 .PHONY: early
 early: $(FLOW_DIR)/5_2_place.odb
