@@ -160,6 +160,26 @@ Notes of both runs that say what the checks left out, from the release run's rep
    crossings: structure only: Gray coding, pulse widths and the data's stability are left to the bench
    power: activity comes from a run without cell delays, so glitch power is left out
 
+Equivalence of the routed netlist
+---------------------------------
+
+Sign-off's rtl check left 148 of its 33,560 compare points to 20,000
+random cycles (note above). After both runs, ``make equivalence-routed``
+ran the flow's equivalence script, which CI runs on the placed netlist,
+on this build's routed netlist (mk/flow.mk of the commit after the
+release, copied into the release clone for that run alone; the flow's
+stage keys do not read it). It passed in 25 s:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0): ... registers free (not paired one to one), assuming inputs
+   held at constants: scan_en=0; the run starts from a reset ...; control_rule: off
+   (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 50
+   equivalence: passed
+
+The proof holds with ``scan_en`` low and the scan outputs removed, and
+compares the SRAMs, PHYs and pads at their pins.
+
 Not run, and what stays open
 ----------------------------
 
