@@ -180,6 +180,24 @@ stage keys do not read it). It passed in 25 s:
 The proof holds with ``scan_en`` low and the scan outputs removed, and
 compares the SRAMs, PHYs and pads at their pins.
 
+Global route
+------------
+
+The runs table's overflow column gives the tracks by which gcell edges
+exceed the router's adjusted capacity at the end of global routing. The
+release build's routing log ends global routing with this line, and the
+detailed router then finished with 0 violations:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+
+Row ``signoff_third`` (commit 7ada331) has the same figure, because its
+synthesis and layout inputs, and so the keys of every flow stage, equal the
+release's. The logs of the earlier routed runs were not kept, so their
+overflow is marked as not recorded, and runs that stopped at the clock
+tree as not routed.
+
 Not run, and what stays open
 ----------------------------
 
