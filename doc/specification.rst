@@ -78,6 +78,16 @@ Dword, when it overruns the buffer, or when a non-data FIS runs past 7
 Dwords. A frame that finds the marker FIFO full is not written at all, which
 leaves no Dword without a marker.
 
+The front end writes a frame only if its SOF comes while the port's receive
+window is open. The link control opens the window while it sends R_RDY in
+RECV_READY, and the window reaches the receive clock through a two-stage
+synchronizer (``receive_open``). It opens one core cycle after R_RDY is
+commanded, long before any SOF can answer that R_RDY, since R_RDY itself
+needs at least four transmit cycles to leave the chip. It closes once the
+link control has seen the frame start. A frame whose SOF comes while the
+window is closed is not written, gets no marker and is never seen by the
+core.
+
 The unit also holds a code of the last primitive received outside a frame
 (``rx_prim``), and drives two registers towards the transmit back end of the
 same port: ``far_hold`` while the far end sends HOLD, and ``hold_request``
@@ -139,9 +149,9 @@ are full, and because it is a place in the same FIFO, the drive's frames
 leave in the order in which they arrived. It takes any frame, a Data FIS
 included, because the port answers R_RDY before it knows the frame's type.
 A marker moves into the descriptor queue only while the queue is below its
-fill limit. The marker of a frame that the far end sent without R_RDY
-beyond that limit waits in the marker FIFO, and such a frame is lost once
-the marker FIFO is full.
+fill limit. Beyond that limit a marker waits in the marker FIFO. A frame
+that the far end sends without R_RDY never reaches the buffer (Receive
+front end).
 
 The receive side also tells the link control when the first Dword of a
 frame from the drive is that of a Data FIS (``rx_data_frame``), which holds
@@ -165,16 +175,17 @@ state          sends               leaves when
 LINK_IDLE      SYNC                a frame waits and, on a drive link, the drive is not
                                    sending X_RDY (X_RDY, to XMIT_READY), or the far end sends
                                    X_RDY and the port can take a frame (R_RDY, to RECV_READY)
-XMIT_READY     X_RDY               R_RDY (to XMIT_FRAME); on a drive link also X_RDY from the
-                                   drive (yield, to LINK_IDLE); nothing left to send (LINK_IDLE)
+XMIT_READY     X_RDY               R_RDY (to XMIT_FRAME, or to XMIT_DONE with nothing left to
+                                   send); on a drive link also X_RDY from the drive (yield, to
+                                   LINK_IDLE); nothing left to send, or WTRM (XMIT_DONE)
 XMIT_FRAME     the frame           EOF has left (to XMIT_WAIT)
-XMIT_WAIT      WTRM                R_OK, R_ERR or SYNC (to XMIT_DONE)
+XMIT_WAIT      WTRM                R_OK, R_ERR, SYNC or WTRM (to XMIT_DONE)
 XMIT_DONE      SYNC                SYNC or X_RDY from the far end (to LINK_IDLE)
 RECV_READY     R_RDY               SOF or WTRM (R_IP, to RECV_FRAME); SYNC (LINK_IDLE)
 RECV_FRAME     R_IP                WTRM (to RECV_WAIT); SYNC (LINK_IDLE)
 RECV_WAIT      R_IP                the answer is known (R_OK or R_ERR, to RECV_ANSWER); SYNC
                                    (LINK_IDLE)
-RECV_ANSWER    R_OK or R_ERR       SYNC or X_RDY from the far end (to LINK_IDLE)
+RECV_ANSWER    R_OK or R_ERR       SYNC, X_RDY or a frame Dword from the far end (to LINK_IDLE)
 =============  ==================  ===========================================================
 
 In LINK_IDLE the host port prefers its own waiting frame to the host's
@@ -189,6 +200,49 @@ the frames already in its transmit buffer, which the host queued before the
 Data FIS, and raises X_RDY for the Data FIS only once they have been
 delivered or dropped. It pulses ``data_grant`` when the drive answers that
 X_RDY with R_RDY.
+
+A grant is given only to a request that stands. On either kind of port the
+link control pulses ``data_grant`` only in the cycle in which it takes the
+far end's R_RDY in XMIT_READY, and only if ``data_request`` is asserted in
+that cycle. The switch keeps ``data_request`` asserted only while it will
+take a grant for that request, and drops it no later than the cycle in which
+it stops waiting for one, so a request that it has withdrawn is never seen
+as standing. ``data_request`` leaves a switch register and reaches the link
+control in the same cycle, and ``data_grant`` leaves a link control register
+and is registered again at the switch's input, so a grant given while the
+request stood reaches the switch's decision two cycles later. The hold
+watchdog's window under Budgets (four cycles) covers that, and it is the
+only time in which the switch still takes a grant for a request that it has
+dropped. On the host port, a frame stored in the transmit buffer goes before
+a Data FIS request that stands at the same R_RDY.
+
+When R_RDY comes after the request has fallen and no stored frame waits (the
+late R_RDY case), or when nothing is left to send, the link control gives no
+grant and goes to XMIT_DONE, which sends SYNC until the far end sends SYNC
+or X_RDY. The far end sees the exchange end before SOF, and an R_RDY that it
+still sends is never taken as the answer to a later X_RDY.
+
+An answer belongs to one frame. A frame is taken when its SOF reaches the
+receive front end while the port's receive window is open, that is, while
+the link control sends R_RDY in RECV_READY (Receive front end). The link
+control then sends R_OK or R_ERR only for that frame: the frame engine's
+check for a non-data FIS, or the destination's answer for a Data FIS. Every
+other frame that the far end sends, without the port's R_RDY, is not taken.
+It is not written into the receive buffer, is not forwarded, takes no
+descriptor entry, sets no SError bit and gets no answer, so no check result
+of it can stand for a later frame. The port sends SYNC to it, so the far end
+counts it as failed and may send it again after a new X_RDY. Where such a
+frame's WTRM meets the port in XMIT_READY, the port ends its X_RDY and goes
+to XMIT_DONE, in XMIT_WAIT it counts the WTRM as SYNC in place of an answer,
+and in RECV_ANSWER a Dword of such a frame makes the port stop sending the
+earlier answer and return to LINK_IDLE. Its WTRM alone cannot, since the
+answered frame's own WTRM stands on the line until the far end sees the
+answer. The port never sends HOLD to such a frame, since HOLD only replaces
+R_IP. When the far end gives up on a frame in RECV_WAIT with SYNC before its
+answer is known, the answer still due is dropped when it comes, and the port
+takes no new frame (answers no X_RDY) until then. A port can therefore take
+a frame only while its receive buffer and descriptor queue have room and no
+answer is still due.
 
 The link control counts the core cycles in which ``data_request`` is
 asserted, the drive's X_RDY is seen and the port cannot take a frame, all
@@ -553,18 +607,51 @@ A port link reset is raised for a drive port by its PHY's ``READY`` low, by
 its SControl DET field set to 1 or 4, by ``bist_mode`` high, and by a host
 link reset. For the host port it is raised by the host PHY's ``READY`` low
 and by ``bist_mode`` high. In the receive and transmit domains of the port
-it is asserted asynchronously through the domain's reset synchronizer
-and released synchronously. In the core domain each PHY's ``READY`` passes
-its own two-stage synchronizer into ``clk_core``, where it is combined with
-the SControl requests and ``bist_mode`` into the port's ``port_up``. A port
-whose ``port_up`` is low has its frame engine and link control held in a
-synchronous reset. Shared core logic thus never sees an asynchronous
-change.
+it is asserted asynchronously through the domain's reset synchronizer and
+released synchronously. In the core domain the port's two-stage
+synchronizer, given below, is combined with the SControl requests and
+``bist_mode`` into the port's ``port_up``. A port whose ``port_up`` is low
+has its frame engine and link control held in a synchronous reset. Shared
+core logic thus never sees an asynchronous change.
+
+A drop of ``READY`` of any length is a port link reset, including one
+shorter than a core cycle that a synchronizer on ``READY`` would miss. The
+core must see every such reset, because the receive and transmit domains
+lose their pointers and queues in it. Each port has its own reset
+synchronizer in ``clk_tx`` and in its ``clk_rx``. Their outputs fall
+asynchronously with the link reset and stay low until the domain's own clock
+has released it, which is at least one 13.3 ns cycle. Together they clear a
+third reset synchronizer of the port, in ``clk_core``, whose output stays
+low until two core edges after both edge domains run again, so for at least
+two core cycles. That output, not ``READY`` itself, passes the port's
+two-stage synchronizer into ``port_up``. So the core never misses a link
+reset that reached either edge domain, ``port_up`` falls within three core
+edges of the reset and stays low for at least two core cycles, and the
+switch sees the port down before the port's logic runs again. ``port_up``
+rises four core cycles after the later of the two edge domains leaves reset,
+so the core hands the port no frame and takes none from it until the logic
+behind the port runs again. ``port_up`` changes only on ``clk_core`` edges.
+
+A drop shorter than the minimum pulse width of the reset synchronizers'
+clear pins may reset one domain and not the other. The kit's Liberty gives
+0.17 to 0.85 ns for that pin at the slow corner, over the slews met here, so
+the PHY must hold ``READY`` low for at least 1 ns once it drops. Any longer
+drop, a fraction of a core cycle included, is a full link reset. Shorter
+pulses are outside this interface and are not tested.
+
+Port timing after a reset is as follows. After ``rst_n`` rises, or after
+``READY`` rises at the end of a link reset, the port's transmit and receive
+domains leave reset two edges of their own clocks later, and ``port_up``
+rises four core cycles after the later of the two. That is at most 2 x 13.3
++ 4 x 7.3 + 7.3 = 63.1 ns after the release, one core cycle being allowed
+for the two clocks' phases. A transfer that starts after that is served.
 
 No port accepts a transfer while the logic behind it is in reset. The table
 gives what a reset of each domain alone does, and what the rest of the chip
 sees meanwhile. A domain is in reset alone while its release waits for its
-own clock, or while its clock does not run.
+own clock, or while its clock does not run. After start-up the receive
+and transmit domains of a port are reset only together, by a port link
+reset, so their own rows apply while a clock has not started.
 
 .. list-table::
    :header-rows: 1
@@ -576,13 +663,14 @@ own clock, or while its clock does not run.
    * - receive domain of a port (``clk_rx_*``)
      - the port's receive front end: write and marker pointers, CRC,
        descrambler, ``rx_prim`` (SYNC), ``far_hold`` and ``hold_request``
-     - the core sees an empty receive buffer and SYNC from the far end, so
-       the port answers no X_RDY
+     - the core sees the port down (``port_up`` low) until the domain
+       leaves reset, so the port answers no X_RDY and a host FIS for it is
+       refused with R_ERR
    * - transmit domain of a port (``clk_tx``)
      - the port's transmit back end: read, free and marker pointers, queue,
        CONT and ALIGN state, output register (SYNC)
-     - the PHY receives SYNC, and the core sees no Dword freed and no frame
-       sent, so a frame waits
+     - the PHY receives SYNC, and the core sees the port down until the
+       domain leaves reset, so a host FIS for it is refused with R_ERR
    * - core domain (``clk_core``)
      - all frame engines and link controls, the switch, the control
        registers and the BIST logic
@@ -592,7 +680,8 @@ own clock, or while its clock does not run.
      - the shift logic while ``spi_cs_n`` is high or ``rst_n`` is low, and
        the request toggle and fields while ``rst_n`` is low
      - a transfer cut by ``spi_cs_n`` is discarded and never reaches the core
-   * - port link reset
+   * - port link reset (a ``READY`` drop of any length, SControl, BIST,
+       host link reset)
      - the port in all three domains, its buffers, descriptors and markers
      - the port answers no X_RDY and sends SYNC, a host FIS for it is
        refused with R_ERR, and a frame in flight to or from it fails at its
