@@ -428,3 +428,193 @@ exists but has not yet been seen to pass, or does not yet stage the case. An
      - Bench run ``data_hold``: the NCQ sequence delivers tag 0's Data FIS
        after the queued command; it was refused on the frozen RTL.
      - covered now
+
+Functional ECO of release 1.0
+-----------------------------
+
+Findings F1 to F5 are faults of release 1.0's link control and port resets,
+each shown by a run of the top-level testbench that fails on release 1.0's
+RTL. F1 to F3 were first seen in a witness simulation of the switch and the
+host port, F4 is a branch that no run reached, and F5 was found by the run
+written for F2. L1 to L13 come from a review of the rules that the ECO
+settles (Specification, sections Link control, Receive front end and
+Resets; Interface, sections Resets and Answers and refusals), given only
+the requirements and those sections. The fix is the ECO's RTL patch. Bench
+runs named here are those of the ECO's patched bench, run on the patched
+RTL and, to show each fault, on release 1.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - F1
+     - Host READY drops for 2 ns, between two core edges. The edge domains
+       are reset, the core never sees it: no LED goes off, drives 0, 1 and
+       3 get R_ERR for good FISes, and the host's X_RDY is never answered
+       again. On drive 1 a FIS from before ``rst_n`` is sent again and a
+       Data FIS is answered R_OK but never delivered.
+     - serious
+     - The port's edge reset synchronizers clear a reset synchronizer in
+       ``clk_core`` whose output feeds the READY synchronizer, so every
+       link reset takes ``port_up`` low for at least two core cycles.
+     - Bench run ``link_glitch``.
+     - planned
+   * - F2
+     - The host port's link control grants on R_RDY a Data FIS request
+       that the switch has withdrawn.
+     - serious
+     - The switch drops ``data_request`` in the cycle in which the host port
+       goes down, so no withdrawn request is seen as standing.
+     - Bench run ``grant_withdrawn``: 44 host READY drops over 4 widths and
+       8 phases, with the host's R_RDY from 4 Dwords before to 6 after
+       each. None reached the fault at the pins on release 1.0 either, so
+       the run shows that the pins cannot reach it in functional mode.
+     - planned
+   * - F3
+     - Drive 1 sends a Data FIS with a bad CRC without R_RDY, then a
+       Data FIS after R_RDY. The first is forwarded, and the host's R_ERR
+       to it is taken as the answer to the second, which the host answers
+       R_OK.
+     - serious
+     - The receive front end writes a frame only if its SOF comes while
+       the link control's receive window is open, so a frame sent without
+       R_RDY gets no marker, no descriptor and no answer.
+     - Bench runs ``answer_unsolicited`` and ``not_ready``.
+     - planned
+   * - F4
+     - The late R_RDY branch (the request ends while X_RDY is out) is
+       reached by no run.
+     - minor
+     - A directed case lands the drive's R_RDY in the cycle in which the
+       hold watchdog ends the request.
+     - Bench run ``late_r_rdy``: the branch is reached, nothing is sent to
+       the drive, no grant is given and the host gets R_ERR.
+     - planned
+   * - F5
+     - A host READY drop of 1.3 core cycles is seen for one cycle. The
+       switch starts drive 0's queued frame in the edge in which drive 0's
+       frame engine leaves reset, the engine streams an empty queue, and
+       drive 0's FISes never reach the host again.
+     - serious
+     - The same as F1: every port reset now lasts at least two core
+       cycles, so the switch sees the port down before its logic runs.
+     - Bench run ``grant_withdrawn``: each drive 0 FIS gets X_RDY within
+       20 us after every drop.
+     - planned
+   * - L1
+     - A READY pulse shorter than the clear pins' minimum pulse width can
+       reset one domain and not another.
+     - serious
+     - The PHY must hold READY low for at least 1 ns (Specification,
+       Resets); the kit gives 0.17 to 0.85 ns at the slow corner. Shorter
+       pulses lie outside the interface.
+     - Not run: gate-level timing of such pulses is not simulated.
+     - open
+   * - L2
+     - The core's copies of the edge domains' reset state can be stale, so
+       ``port_up`` rises while the edge domains are still in reset.
+     - serious
+     - The core's view is cleared by the live outputs of the edge reset
+       synchronizers and released only after both.
+     - Bench runs ``link_glitch`` and ``port_restart``.
+     - planned
+   * - L3
+     - An asynchronously asserted ``port_up`` would reach synchronous logic
+       of the core.
+     - serious
+     - ``port_up`` comes only from the two-stage synchronizer and changes
+       only on ``clk_core`` edges.
+     - Sign-off's crossings check on the ECO's layout.
+     - planned
+   * - L4
+     - A transmit reset synchronizer shared by all ports would reset every
+       transmit back end on one drive's READY drop.
+     - moderate
+     - Each port has its own synchronizers in ``clk_tx`` and its
+       ``clk_rx`` (Specification, Resets).
+     - Bench run ``link_glitch``: drive 1's drop leaves the other links'
+       traffic whole.
+     - planned
+   * - L5
+     - The Interface's figure for when a port is up after ``rst_n``
+       disagreed with the chain of synchronizers, and no figure was given
+       for the end of a link reset.
+     - moderate
+     - One figure, 63.1 ns after ``rst_n`` or READY rises, in the
+       Specification, section Resets, and the Interface cites it.
+     - Bench run ``port_restart``: X_RDY in the first slot 63.1 ns after
+       READY rises, at 8 phases, is served on drive 1 and on the host.
+     - planned
+   * - L6
+     - The rows for a receive or transmit domain alone said a frame waits,
+       where the port is now down.
+     - moderate
+     - The rows say that the core sees the port down and refuses a host
+       FIS for it, and that after start-up the two are reset only together.
+     - Bench run ``port_restart``: a host FIS in each cycle around drive 1's
+       return is either delivered or answered R_ERR.
+     - planned
+   * - L7
+     - The hold watchdog's four-cycle grant window was not tied to the
+       latencies of the request and grant paths.
+     - serious
+     - The Specification gives both latencies (one cycle each way, and
+       the grant registered again at the switch) and derives the window.
+     - Bench run ``late_r_rdy``: R_RDY one cycle before, in and after the
+       request's end.
+     - planned
+   * - L8
+     - After X_RDY ends with nothing sent, the far end's R_RDY still in
+       flight is taken as the answer to the next X_RDY.
+     - serious
+     - Every exit from XMIT_READY without SOF goes through XMIT_DONE, which
+       ends only on the far end's SYNC or X_RDY after the round trip.
+     - Bench runs ``late_r_rdy`` and ``link_rules``, with the far-end
+       model's check that each SOF follows a fresh R_RDY.
+     - planned
+   * - L9
+     - A frame sent without R_RDY while the port sends X_RDY, WTRM or an
+       answer hangs both ends or is answered R_OK and then dropped.
+     - serious
+     - The port sends SYNC to it: from XMIT_READY through XMIT_DONE, in
+       XMIT_WAIT the WTRM counts as SYNC, and in RECV_ANSWER a frame Dword
+       ends the earlier answer.
+     - Bench run ``link_rules``, in each of the three states.
+     - planned
+   * - L10
+     - "Taken" was defined at the pins, which the core cannot see, and no
+       rule paired a result with its frame.
+     - moderate
+     - A frame is taken when its SOF meets the open receive window; other
+       frames never reach the buffer. An answer still due to a frame given
+       up on in RECV_WAIT is dropped, and no frame is taken until it comes.
+     - Bench runs ``answer_unsolicited`` and ``link_rules``.
+     - planned
+   * - L11
+     - The rule said every answer is the frame engine's result, where a
+       Data FIS gets the destination's.
+     - moderate
+     - Reworded: the frame engine's check for a non-data FIS, the
+       destination's answer for a Data FIS.
+     - Bench run ``errors``: R_ERR passed back for a Data FIS both ways.
+     - planned
+   * - L12
+     - The order between a stored frame and a standing Data FIS request at
+       the host port was not stated.
+     - moderate
+     - The stored frame goes first (Specification, Link control).
+     - Not run as a case of its own.
+     - open
+   * - L13
+     - A long frame sent without R_RDY could raise HOLD or set SError.
+     - moderate
+     - It is never written, so it reaches no high-water mark and sets no
+       SError bit.
+     - Bench run ``link_rules``: 300 Dwords sent without R_RDY.
+     - planned

@@ -218,9 +218,16 @@ a Data FIS request that stands at the same R_RDY.
 
 When R_RDY comes after the request has fallen and no stored frame waits (the
 late R_RDY case), or when nothing is left to send, the link control gives no
-grant and goes to XMIT_DONE, which sends SYNC until the far end sends SYNC
-or X_RDY. The far end sees the exchange end before SOF, and an R_RDY that it
-still sends is never taken as the answer to a later X_RDY.
+grant and goes to XMIT_DONE. After such a late exit XMIT_DONE sends SYNC for
+at least 48 core cycles (349 ns), and then until the far end sends SYNC or
+X_RDY. The 48 cycles cover the round trip from the SYNC command to the far
+end and back to the link control's filtered primitive, at most 14.5 Dword
+slots and 6 core cycles (237 ns), which includes the crossings, an ALIGN
+pair each way and one Dword at the far end. So a SYNC that the far end sent
+before it could see the port's SYNC never ends XMIT_DONE, and an R_RDY that
+the far end sent to the old X_RDY is never taken as the answer to a later
+one. The far end sees the exchange end before SOF. XMIT_DONE after an answer
+has no such wait, so the link turnaround under Budgets is unchanged.
 
 An answer belongs to one frame. A frame is taken when its SOF reaches the
 receive front end while the port's receive window is open, that is, while
