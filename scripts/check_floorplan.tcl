@@ -23,7 +23,11 @@ proc um {value} {
 }
 puts "Checking $def_file"
 
-# utilization expected after the clock tree and repair
+# Utilization expected after the clock tree and repair. A layout that has
+# them already, such as an ECO's routed one, is checked with CHECK_GROWTH=0.
+if {[info exists ::env(CHECK_GROWTH)]} {
+  set tree_and_repair_growth $::env(CHECK_GROWTH)
+}
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
