@@ -463,7 +463,7 @@ RTL and, to show each fault, on release 1.0's RTL.
      - The port's edge reset synchronizers clear a reset synchronizer in
        ``clk_core`` whose output feeds the READY synchronizer, so every
        link reset takes ``port_up`` low for at least two core cycles.
-     - Bench run ``link_glitch``.
+     - Bench run ``resets``, its READY glitch cases on the host and drive 1.
      - planned
    * - F2
      - The host port's link control grants on R_RDY a Data FIS request
@@ -471,10 +471,11 @@ RTL and, to show each fault, on release 1.0's RTL.
      - serious
      - The switch drops ``data_request`` in the cycle in which the host port
        goes down, so no withdrawn request is seen as standing.
-     - Bench run ``grant_withdrawn``: 44 host READY drops over 4 widths and
-       8 phases, with the host's R_RDY from 4 Dwords before to 6 after
-       each. None reached the fault at the pins on release 1.0 either, so
-       the run shows that the pins cannot reach it in functional mode.
+     - Bench run ``not_ready``, its first cases: 44 host READY drops over 4
+       widths and 8 phases, with the host's R_RDY from 4 Dwords before to 6
+       after each. None showed the fault at the pins on release 1.0 either.
+       A diagnostic copy of the bench that read the link control inside the
+       chip counted 0 grants to a withdrawn request in the same sweep.
      - planned
    * - F3
      - Drive 1 sends a Data FIS with a bad CRC without R_RDY, then a
@@ -485,7 +486,7 @@ RTL and, to show each fault, on release 1.0's RTL.
      - The receive front end writes a frame only if its SOF comes while
        the link control's receive window is open, so a frame sent without
        R_RDY gets no marker, no descriptor and no answer.
-     - Bench runs ``answer_unsolicited`` and ``not_ready``.
+     - Bench run ``not_ready``, its frames sent without R_RDY.
      - planned
    * - F4
      - The late R_RDY branch (the request ends while X_RDY is out) is
@@ -493,8 +494,10 @@ RTL and, to show each fault, on release 1.0's RTL.
      - minor
      - A directed case lands the drive's R_RDY in the cycle in which the
        hold watchdog ends the request.
-     - Bench run ``late_r_rdy``: the branch is reached, nothing is sent to
-       the drive, no grant is given and the host gets R_ERR.
+     - Bench run ``data_hold``, its late R_RDY case: the drive's R_RDY is
+       aimed at the watchdog's end, and the pins must show either R_OK with
+       the frame delivered or R_ERR with nothing sent. Whether the branch
+       itself is reached is read from sign-off's coverage check.
      - planned
    * - F5
      - A host READY drop of 1.3 core cycles is seen for one cycle. The
@@ -504,8 +507,8 @@ RTL and, to show each fault, on release 1.0's RTL.
      - serious
      - The same as F1: every port reset now lasts at least two core
        cycles, so the switch sees the port down before its logic runs.
-     - Bench run ``grant_withdrawn``: each drive 0 FIS gets X_RDY within
-       20 us after every drop.
+     - Bench run ``not_ready``, its host READY drops: each drive 0 FIS gets
+       X_RDY within 20 us after every drop.
      - planned
    * - L1
      - A READY pulse shorter than the clear pins' minimum pulse width can
@@ -522,7 +525,7 @@ RTL and, to show each fault, on release 1.0's RTL.
      - serious
      - The core's view is cleared by the live outputs of the edge reset
        synchronizers and released only after both.
-     - Bench runs ``link_glitch`` and ``port_restart``.
+     - Bench run ``resets``, its READY glitch and port restart cases.
      - planned
    * - L3
      - An asynchronously asserted ``port_up`` would reach synchronous logic
@@ -538,7 +541,7 @@ RTL and, to show each fault, on release 1.0's RTL.
      - moderate
      - Each port has its own synchronizers in ``clk_tx`` and its
        ``clk_rx`` (Specification, Resets).
-     - Bench run ``link_glitch``: drive 1's drop leaves the other links'
+     - Bench run ``resets``: drive 1's READY glitch leaves the other links'
        traffic whole.
      - planned
    * - L5
@@ -548,8 +551,9 @@ RTL and, to show each fault, on release 1.0's RTL.
      - moderate
      - One figure, 63.1 ns after ``rst_n`` or READY rises, in the
        Specification, section Resets, and the Interface cites it.
-     - Bench run ``port_restart``: X_RDY in the first slot 63.1 ns after
-       READY rises, at 8 phases, is served on drive 1 and on the host.
+     - Bench run ``resets``, its port restart cases: X_RDY in the first slot
+       63.1 ns after READY rises, at 8 phases, is served on drive 1 and on
+       the host.
      - planned
    * - L6
      - The rows for a receive or transmit domain alone said a frame waits,
@@ -557,8 +561,8 @@ RTL and, to show each fault, on release 1.0's RTL.
      - moderate
      - The rows say that the core sees the port down and refuses a host
        FIS for it, and that after start-up the two are reset only together.
-     - Bench run ``port_restart``: a host FIS in each cycle around drive 1's
-       return is either delivered or answered R_ERR.
+     - Bench run ``resets``: a host FIS sent at 64 steps around drive 1's
+       return is either delivered or answered R_ERR, never R_OK and lost.
      - planned
    * - L7
      - The hold watchdog's four-cycle grant window was not tied to the
@@ -566,8 +570,8 @@ RTL and, to show each fault, on release 1.0's RTL.
      - serious
      - The Specification gives both latencies (one cycle each way, and
        the grant registered again at the switch) and derives the window.
-     - Bench run ``late_r_rdy``: R_RDY one cycle before, in and after the
-       request's end.
+     - Bench run ``data_hold``, its late R_RDY case. The latencies
+       themselves are not measured by a run.
      - planned
    * - L8
      - After X_RDY ends with nothing sent, the far end's R_RDY still in
@@ -575,8 +579,8 @@ RTL and, to show each fault, on release 1.0's RTL.
      - serious
      - Every exit from XMIT_READY without SOF goes through XMIT_DONE, which
        ends only on the far end's SYNC or X_RDY after the round trip.
-     - Bench runs ``late_r_rdy`` and ``link_rules``, with the far-end
-       model's check that each SOF follows a fresh R_RDY.
+     - Bench run ``data_hold``, its stale and late R_RDY cases, with the
+       far-end model's check that each SOF follows a fresh R_RDY.
      - planned
    * - L9
      - A frame sent without R_RDY while the port sends X_RDY, WTRM or an
@@ -585,7 +589,8 @@ RTL and, to show each fault, on release 1.0's RTL.
      - The port sends SYNC to it: from XMIT_READY through XMIT_DONE, in
        XMIT_WAIT the WTRM counts as SYNC, and in RECV_ANSWER a frame Dword
        ends the earlier answer.
-     - Bench run ``link_rules``, in each of the three states.
+     - Bench run ``not_ready``, a frame sent without R_RDY in each of the
+       three states.
      - planned
    * - L10
      - "Taken" was defined at the pins, which the core cannot see, and no
@@ -594,7 +599,7 @@ RTL and, to show each fault, on release 1.0's RTL.
      - A frame is taken when its SOF meets the open receive window; other
        frames never reach the buffer. An answer still due to a frame given
        up on in RECV_WAIT is dropped, and no frame is taken until it comes.
-     - Bench runs ``answer_unsolicited`` and ``link_rules``.
+     - Bench run ``not_ready``, its frames sent without R_RDY.
      - planned
    * - L11
      - The rule said every answer is the frame engine's result, where a
@@ -616,5 +621,5 @@ RTL and, to show each fault, on release 1.0's RTL.
      - moderate
      - It is never written, so it reaches no high-water mark and sets no
        SError bit.
-     - Bench run ``link_rules``: 300 Dwords sent without R_RDY.
+     - Bench run ``not_ready``: 300 Dwords sent without R_RDY.
      - planned
