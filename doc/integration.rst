@@ -75,8 +75,12 @@ document. Each module stands in ``rtl/`` under its own name, and
 Hand-off views
 --------------
 
-``make handoff`` runs the flow to the GDS and then writes the views into
-``build/handoff/``, with a ``SHA256SUMS`` file beside them.
+``make handoff`` runs the flow to the GDS, applies the functional ECO of
+the link control to release 1.0's routed layout, and writes the views of
+the ECO's layout into ``build/handoff/``, with a ``SHA256SUMS`` file beside
+them. The ECO's layout is not signed off yet (README, Functional ECO).
+``make handoff-release`` writes release 1.0's views into
+``build/handoff_release/`` in the same way.
 
 ==========================  ====================================================================
 file                        contents

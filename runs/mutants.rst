@@ -141,3 +141,37 @@ mutants check does not run, and survivor 18 is not proved equivalent. The
 new checks of the window overflow case were not seen to fail on a mutated
 copy of the RTL, and no mutant of that run fell in the window overflow
 logic.
+
+Functional ECO
+--------------
+
+Sign-off's mutants check on the ECO's patched copy (``signoff run
+signoff/sata_pm_eco.toml --only lock,design,bench,coverage,mutants``, at
+commit 77ce07d) passed. Two mutants survived: 18, the same hold count bit
+as above, and 107, the MBIST controller's ``port_b`` stuck at 0, which is
+the mutant proved equivalent above as 105. The link control faults listed
+under Weaknesses found by reasoning are fixed by the ECO and shown by its
+bench (runs/eco_link_control.rst). These weaknesses of the ECO were found
+by reasoning or in its runs, and none has a test that fails:
+
+- The late R_RDY branch is reached by no run of the ECO's bench (design
+  review F4). Three ways of reaching it from the pins are recorded in
+  runs/eco_link_control.rst.
+- The receive window closes a few core cycles after RECV_READY falls back
+  to LINK_IDLE on the far end's SYNC, so an SOF sent in those cycles,
+  without R_RDY, is still written.
+- If an answer that a frame given up on in RECV_WAIT still awaits never
+  came, the port would take no frame until its next link reset. The only
+  case found, a frame dropped for a full marker FIFO, is excluded by the
+  room check before R_RDY, by reasoning, not by a proof.
+- The 48 core cycles of SYNC after a late exit cover a far end that
+  answers within one Dword; one that answers a very short X_RDY much later
+  is not covered.
+- ``make mutant18-witness`` shows nothing any more: tests/cases/mutant18.sed
+  names a line that has held another statement since commit bf2ffc4, so
+  the mutant equals the original switch.
+- After a drive's link reset while its Data FIS waits for the host, the
+  host port held X_RDY for more than 2 us in a bench sketch that was not
+  kept, and release 1.0 then sent the host a frame with no FIS Dword.
+  The specification does not say whether that FIS is dropped or ended
+  with an inverted CRC.

@@ -21,3 +21,4 @@ route_classes_before,2026-12-21,a2177ae,8_finish,0.567,0.000,0.132,not recorded,
 route_classes_after,2026-12-21,a2177ae with the routing margins and the ECO stage,8_finish,0.636,0.000,0.120,not recorded,0,
 signoff_third,2026-12-21,7ada331,signoff,0.629,0.000,0.090,26,0,1068600
 release_1_0,2026-12-21,fe7cf9c,signoff,0.629,0.000,0.090,26,0,1068600
+eco_link_control,2026-12-21,77ce07d,signoff without drc,0.600,0.000,0.091,4,0,1075491
