@@ -440,8 +440,10 @@ written for F2. L1 to L13 come from a review of the rules that the ECO
 settles (Specification, sections Link control, Receive front end and
 Resets; Interface, sections Resets and Answers and refusals), given only
 the requirements and those sections. The fix is the ECO's RTL patch. Bench
-runs named here are those of the ECO's patched bench, run on the patched
-RTL and, to show each fault, on release 1.0's RTL.
+runs named here are those of the ECO's patched bench at commit 77ce07d,
+run on the patched RTL by sign-off's bench check on the ECO's
+configuration, and on release 1.0's RTL by ``make eco-bench-release``,
+where the runs that show a fault failed (runs/eco_link_control.rst).
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +466,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        ``clk_core`` whose output feeds the READY synchronizer, so every
        link reset takes ``port_up`` low for at least two core cycles.
      - Bench run ``resets``, its READY glitch cases on the host and drive 1.
-     - planned
+     - covered now
    * - F2
      - The host port's link control grants on R_RDY a Data FIS request
        that the switch has withdrawn.
@@ -476,7 +478,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        after each. None showed the fault at the pins on release 1.0 either.
        A diagnostic copy of the bench that read the link control inside the
        chip counted 0 grants to a withdrawn request in the same sweep.
-     - planned
+     - covered now
    * - F3
      - Drive 1 sends a Data FIS with a bad CRC without R_RDY, then a
        Data FIS after R_RDY. The first is forwarded, and the host's R_ERR
@@ -487,7 +489,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        the link control's receive window is open, so a frame sent without
        R_RDY gets no marker, no descriptor and no answer.
      - Bench run ``not_ready``, its frames sent without R_RDY.
-     - planned
+     - covered now
    * - F4
      - The late R_RDY branch (the request ends while X_RDY is out) is
        reached by no run.
@@ -496,9 +498,10 @@ RTL and, to show each fault, on release 1.0's RTL.
        hold watchdog ends the request.
      - Bench run ``data_hold``, its late R_RDY case: the drive's R_RDY is
        aimed at the watchdog's end, and the pins must show either R_OK with
-       the frame delivered or R_ERR with nothing sent. Whether the branch
-       itself is reached is read from sign-off's coverage check.
-     - planned
+       the frame delivered or R_ERR with nothing sent. Sign-off's coverage
+       check shows that the branch is not reached; three ways tried are in
+       runs/eco_link_control.rst.
+     - open
    * - F5
      - A host READY drop of 1.3 core cycles is seen for one cycle. The
        switch starts drive 0's queued frame in the edge in which drive 0's
@@ -509,7 +512,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        cycles, so the switch sees the port down before its logic runs.
      - Bench run ``not_ready``, its host READY drops: each drive 0 FIS gets
        X_RDY within 20 us after every drop.
-     - planned
+     - covered now
    * - L1
      - A READY pulse shorter than the clear pins' minimum pulse width can
        reset one domain and not another.
@@ -526,15 +529,15 @@ RTL and, to show each fault, on release 1.0's RTL.
      - The core's view is cleared by the live outputs of the edge reset
        synchronizers and released only after both.
      - Bench run ``resets``, its READY glitch and port restart cases.
-     - planned
+     - covered now
    * - L3
      - An asynchronously asserted ``port_up`` would reach synchronous logic
        of the core.
      - serious
      - ``port_up`` comes only from the two-stage synchronizer and changes
        only on ``clk_core`` edges.
-     - Sign-off's crossings check on the ECO's layout.
-     - planned
+     - Sign-off's crossings check on the ECO's layout (20 of 20).
+     - covered now
    * - L4
      - A transmit reset synchronizer shared by all ports would reset every
        transmit back end on one drive's READY drop.
@@ -543,7 +546,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        ``clk_rx`` (Specification, Resets).
      - Bench run ``resets``: drive 1's READY glitch leaves the other links'
        traffic whole.
-     - planned
+     - covered now
    * - L5
      - The Interface's figure for when a port is up after ``rst_n``
        disagreed with the chain of synchronizers, and no figure was given
@@ -554,7 +557,7 @@ RTL and, to show each fault, on release 1.0's RTL.
      - Bench run ``resets``, its port restart cases: X_RDY in the first slot
        63.1 ns after READY rises, at 8 phases, is served on drive 1 and on
        the host.
-     - planned
+     - covered now
    * - L6
      - The rows for a receive or transmit domain alone said a frame waits,
        where the port is now down.
@@ -563,7 +566,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        FIS for it, and that after start-up the two are reset only together.
      - Bench run ``resets``: a host FIS sent at 64 steps around drive 1's
        return is either delivered or answered R_ERR, never R_OK and lost.
-     - planned
+     - covered now
    * - L7
      - The hold watchdog's four-cycle grant window was not tied to the
        latencies of the request and grant paths.
@@ -581,7 +584,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        ends only on the far end's SYNC or X_RDY after the round trip.
      - Bench run ``data_hold``, its stale and late R_RDY cases, with the
        far-end model's check that each SOF follows a fresh R_RDY.
-     - planned
+     - covered now
    * - L9
      - A frame sent without R_RDY while the port sends X_RDY, WTRM or an
        answer hangs both ends or is answered R_OK and then dropped.
@@ -591,7 +594,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        ends the earlier answer.
      - Bench run ``not_ready``, a frame sent without R_RDY in each of the
        three states.
-     - planned
+     - covered now
    * - L10
      - "Taken" was defined at the pins, which the core cannot see, and no
        rule paired a result with its frame.
@@ -600,7 +603,7 @@ RTL and, to show each fault, on release 1.0's RTL.
        frames never reach the buffer. An answer still due to a frame given
        up on in RECV_WAIT is dropped, and no frame is taken until it comes.
      - Bench run ``not_ready``, its frames sent without R_RDY.
-     - planned
+     - covered now
    * - L11
      - The rule said every answer is the frame engine's result, where a
        Data FIS gets the destination's.
@@ -608,7 +611,7 @@ RTL and, to show each fault, on release 1.0's RTL.
      - Reworded: the frame engine's check for a non-data FIS, the
        destination's answer for a Data FIS.
      - Bench run ``errors``: R_ERR passed back for a Data FIS both ways.
-     - planned
+     - covered now
    * - L12
      - The order between a stored frame and a standing Data FIS request at
        the host port was not stated.
@@ -622,4 +625,4 @@ RTL and, to show each fault, on release 1.0's RTL.
      - It is never written, so it reaches no high-water mark and sets no
        SError bit.
      - Bench run ``not_ready``: 300 Dwords sent without R_RDY.
-     - planned
+     - covered now
