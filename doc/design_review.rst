@@ -440,7 +440,8 @@ written for F2. L1 to L13 come from a review of the rules that the ECO
 settles (Specification, sections Link control, Receive front end and
 Resets; Interface, sections Resets and Answers and refusals), given only
 the requirements and those sections. The fix is the ECO's RTL patch. Bench
-runs named here are those of the ECO's patched bench at commit 77ce07d,
+runs named here are those of the ECO's patched bench at commit 77ce07d
+(F4's case at the commit that adds it, runs/eco_link_control.rst),
 run on the patched RTL by sign-off's bench check on the ECO's
 configuration, and on release 1.0's RTL by ``make eco-bench-release``,
 where the runs that show a fault failed (runs/eco_link_control.rst).
@@ -496,12 +497,14 @@ where the runs that show a fault failed (runs/eco_link_control.rst).
      - minor
      - A directed case lands the drive's R_RDY in the cycle in which the
        hold watchdog ends the request.
-     - Bench run ``data_hold``, its late R_RDY case: the drive's R_RDY is
-       aimed at the watchdog's end, and the pins must show either R_OK with
-       the frame delivered or R_ERR with nothing sent. Sign-off's coverage
-       check shows that the branch is not reached; three ways tried are in
-       runs/eco_link_control.rst.
-     - open
+     - Bench run ``data_hold``, its late R_RDY case: the host's Data FIS is
+       sent 27 ns later, so that the watchdog's last cycle falls on a core
+       cycle that a Dword of drive 0 can reach, and drive 0's R_RDY is aimed
+       at it from the pins. Sign-off's coverage check on the ECO's copy no
+       longer lists the branch. At the pins the case reads as an R_RDY one
+       cycle late (SYNC, no SOF, R_ERR), and one aimed try has about 6 ns of
+       margin each way (runs/eco_link_control.rst).
+     - covered now
    * - F5
      - A host READY drop of 1.3 core cycles is seen for one cycle. The
        switch starts drive 0's queued frame in the edge in which drive 0's

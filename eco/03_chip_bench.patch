@@ -1,8 +1,9 @@
 Functional ECO on release 1.0, chip bench: the release's twelve runs, with the
 READY glitch and port restart cases in run resets, the host READY drops, frames
 sent without R_RDY and their answers in run not_ready, and the stale and late
-R_RDY cases after data_hold's, the far-end model's link-rule checker, and
-not_ready's last case under the new rule for frames sent without R_RDY.
+R_RDY cases and drive READY drops under the host's R_RDY after data_hold's, the
+far-end model's link-rule checker, and not_ready's last case under the new rule
+for frames sent without R_RDY.
 Applied by make (mk/eco.mk) to a copy of the released sources.
 
 diff --git a/tb/pm_reference_model.sv b/tb/pm_reference_model.sv
@@ -104,7 +105,7 @@ index e56db16..16dfc15 100644
                       frame.dwords.size() > 1 ? frame.dwords[1] : 32'h0, head != null ? head.describe() : "nothing"));
        if (head != null) begin
 diff --git a/tb/sata_link_pkg.sv b/tb/sata_link_pkg.sv
-index c6e74d2..63ef579 100644
+index c6e74d2..4974477 100644
 --- a/tb/sata_link_pkg.sv
 +++ b/tb/sata_link_pkg.sv
 @@ -225,6 +225,9 @@ package sata_link_pkg;
@@ -301,23 +302,43 @@ index c6e74d2..63ef579 100644
              far_changes++;
              if (dword == R_OK || dword == R_ERR) begin
                far_answers++;
+@@ -1093,6 +1167,10 @@ package sata_link_pkg;
+       frames_received++;
+       last_frame = frame;
+       received.push_back(frame);
++      // A frame of three Dwords can end while this end sends an ALIGN pair, before its link layer has seen the SOF
++      if (state == T_RRDY) begin
++        go(T_RIP);
++      end
+       if (state == T_RIP) begin
+         frame_done = 1'b1;
+       end else if (checking()) begin
 diff --git a/tb/sata_pm_tb.sv b/tb/sata_pm_tb.sv
-index cb5b6b3..5b7da45 100644
+index cb5b6b3..21ebe92 100644
 --- a/tb/sata_pm_tb.sv
 +++ b/tb/sata_pm_tb.sv
-@@ -34,6 +34,11 @@ module sata_pm_tb;
+@@ -34,6 +34,20 @@ module sata_pm_tb;
    localparam int HOLD_WATCHDOG_CYCLES = 65536;
    localparam realtime CORE_PERIOD = 2 * CORE_HALF;
  
 +  // Drive 0's R_RDY leaves this long before the watchdog's count from its X_RDY ends, so that it reaches the link
 +  // control as the request ends. X_RDY at the pins lasts 5.4 cycles less than the count, and ends 90 ns after the
-+  // request, and R_RDY takes 50 ns to reach the link control (timed once in the simulator).
++  // request, and R_RDY takes 51 to 57 ns from the pins to the link control (timed once in the simulator).
 +  localparam realtime LATE_R_RDY_LEAD = 180ns;
++
++  // Delay before the host sends that Data FIS. Drive 0's Dwords reach the core only in 6 of every 11 cycles, so the
++  // delay moves the watchdog's last cycle onto one that an R_RDY can reach.
++  localparam realtime LATE_R_RDY_SHIFT = 27ns;
++
++  // Drive 1 goes down this long after the host's R_RDY leaves, and then a quarter core cycle later on each try
++  localparam realtime DROP_LEAD = 0ns;
++  localparam int DROP_SLOTS = 24;
++  localparam int DROP_STEPS = 16;
 +
    // Pads
    logic       refclk;
    logic       rst_n;
-@@ -208,6 +213,15 @@ module sata_pm_tb;
+@@ -208,6 +222,15 @@ module sata_pm_tb;
      end
    end
  
@@ -333,7 +354,7 @@ index cb5b6b3..5b7da45 100644
    // Watchdog, about twice the simulated time of each test
    initial begin
      real limit_ns;
-@@ -215,7 +229,9 @@ module sata_pm_tb;
+@@ -215,7 +238,9 @@ module sata_pm_tb;
      case (test_name)
        "workload": watchdog_limit = 1.5ms;
        "hold": watchdog_limit = 1.2ms;
@@ -344,7 +365,7 @@ index cb5b6b3..5b7da45 100644
        default: watchdog_limit = 600us;
      endcase
      if ($value$plusargs("watchdog_ns=%f", limit_ns)) begin
-@@ -2225,8 +2241,11 @@ module sata_pm_tb;
+@@ -2225,8 +2250,11 @@ module sata_pm_tb;
                       agents[2].state, DESCRIPTOR_DEPTH + HOST_BUFFER_FRAMES));
      end
  
@@ -357,7 +378,7 @@ index cb5b6b3..5b7da45 100644
      agents[2].unsolicited_after = 16;
      for (int i = 0; i < MARKER_ENTRIES + 1; i++) begin
        item = set_device_bits("sent without R_RDY");
-@@ -2242,18 +2261,19 @@ module sata_pm_tb;
+@@ -2242,18 +2270,19 @@ module sata_pm_tb;
      end
      agents[2].unsolicited_after = -1;
  
@@ -384,7 +405,7 @@ index cb5b6b3..5b7da45 100644
      end
    endtask
  
-@@ -2611,6 +2631,616 @@ module sata_pm_tb;
+@@ -2611,6 +2640,744 @@ module sata_pm_tb;
      spi_write(15, 130, 32'h0000_0000);
    endtask
  
@@ -647,9 +668,15 @@ index cb5b6b3..5b7da45 100644
 +    int received;
 +    int failed;
 +    real lead_ns;
++    realtime shift;
++    real shift_ns;
 +    target = LATE_R_RDY_LEAD;
 +    if ($value$plusargs("late_lead_ns=%f", lead_ns)) begin
 +      target = lead_ns * 1ns;
++    end
++    shift = LATE_R_RDY_SHIFT;
++    if ($value$plusargs("late_shift_ns=%f", shift_ns)) begin
++      shift = shift_ns * 1ns;
 +    end
 +    $display("[bench] %t drive 0 answers R_RDY as the hold watchdog withdraws a host Data FIS", $realtime);
 +    agents[0].ready_delay = 1000000;
@@ -660,6 +687,7 @@ index cb5b6b3..5b7da45 100644
 +    follow = register_h2d(0, "follows the late R_RDY");
 +    received = agents[0].frames_received;
 +    failed = agents[4].failed_commands;
++    #(shift);
 +    agents[4].queue(item);
 +    agents[4].queue(follow);
 +    wait_drive0_xrdy(started);
@@ -700,6 +728,127 @@ index cb5b6b3..5b7da45 100644
 +    drain(60us, "a Data FIS answered as the watchdog withdraws it");
 +    reference.data_refusal_allowed = 1'b0;
 +    spi_transfer(1'b0, 0, 1, 32'hFFFF_FFFF, value);
++  endtask
++
++  // Drive 1's Data FIS waits for the host while drive 1 goes down, and the host answers R_RDY in a fixed slot. The
++  // drop moves a quarter core cycle on each try. The switch keeps its request to the host port after the drop and
++  // takes the grant, so every try sends an empty frame with a bad CRC, which the pins must show as no good FIS.
++  task automatic drop_under_host_r_rdy();
++    int sent;
++    int refused;
++    int ended;
++    logic [31:0] value;
++    realtime lead;
++    real lead_ns;
++    lead = DROP_LEAD;
++    if ($value$plusargs("drop_lead_ns=%f", lead_ns)) begin
++      lead = lead_ns * 1ns;
++    end
++    $display("[bench] %t drive 1 goes down as the host answers R_RDY to its Data FIS", $realtime);
++    sent = 0;
++    refused = 0;
++    ended = 0;
++    reference.aborts_allowed = 1'b1;
++    reference.data_refusal_allowed = 1'b1;
++    for (int step = 0; step < DROP_STEPS; step++) begin
++      drop_try(lead + step * CORE_PERIOD / 4, step, sent, refused, ended);
++    end
++    agents[4].r_rdy_linger = 0;
++    agents[1].queue(data_fis(0, 100, "after the drive 1 drops"));
++    drain(20us, "drive 1 after its drops");
++    reference.aborts_allowed = 1'b0;
++    reference.data_refusal_allowed = 1'b0;
++    $display("[bench] %t at the pins: %0d drops, the Data FIS started on %0d, refused after the host's R_RDY on %0d, ended before it on %0d",
++             $realtime, DROP_STEPS, sent, refused, ended);
++    spi_transfer(1'b0, 1, 1, 32'hFFFF_FFFF, value);
++  endtask
++
++  // One drop of drive 1 at a given time after the host's R_RDY is released
++  task automatic drop_try(realtime offset, int step, ref int sent, ref int refused, ref int ended);
++    fis_item item;
++    int guard;
++    bit started;
++    bit answered;
++    bit quiet;
++    bit other;
++    realtime released;
++    realtime dropped;
++    item = data_fis(0, 32, $sformatf("drive 1 Data FIS before drop %0d", step));
++    agents[4].ready_delay = 1000000;
++    agents[4].r_rdy_linger = 40;
++    agents[1].queue(item);
++    guard = 0;
++    while (agents[4].far_primitive != X_RDY) begin
++      #5ns;
++      if (expired(guard, 4000, $sformatf("X_RDY on the host link for %s", item.describe()))) begin
++        break;
++      end
++    end
++    #300ns;
++
++    // release R_RDY at a host slot and drop drive 1 against it
++    @(posedge phy_link_pkg::rx_clk[phy_link_pkg::HOST_LINK]);
++    #1ns;
++    released = $realtime + DROP_SLOTS * 2 * HOST_RX_HALF;
++    fork
++      begin
++        repeat (DROP_SLOTS) begin
++          @(posedge phy_link_pkg::rx_clk[phy_link_pkg::HOST_LINK]);
++        end
++        #1ns;
++        agents[4].ready_delay = 0;
++      end
++      begin
++        #(released + offset - $realtime);
++        dropped = $realtime;
++        set_ready(1, 1'b0);
++        reference.flush_port(1);
++        #300ns;
++        set_ready(1, 1'b1);
++      end
++      begin
++        // watch the host pins while the host's R_RDY lingers
++        started = 1'b0;
++        answered = 1'b0;
++        quiet = 1'b0;
++        other = 1'b0;
++        repeat (DROP_SLOTS + 48) begin
++          @(posedge phy_link_pkg::rx_clk[phy_link_pkg::HOST_LINK]);
++          #1ns;
++          if (agents[4].state == link_agent::T_RRDY) begin
++            answered = 1'b1;
++          end
++          if (agents[4].rx_in_frame || agents[4].far_primitive == SOF) begin
++            started = 1'b1;
++          end else if (quiet && agents[4].state == link_agent::T_RRDY && agents[4].far_primitive != SYNC) begin
++            other = 1'b1;
++          end else if (answered && agents[4].far_primitive == SYNC) begin
++            quiet = 1'b1;
++          end
++        end
++      end
++    join
++    agents[4].ready_delay = 0;
++    #3us;
++
++    // judge at the pins: the FIS never reaches the host with a good CRC, and a refusal is SYNC until the host's SYNC
++    if (frame_index(4, item) >= 0 && agents[4].received[frame_index(4, item)].crc_ok) begin
++      fail($sformatf("drop %0d: %s reached the host with a good CRC after drive 1 went down", step, item.describe()));
++    end
++    if (other) begin
++      fail($sformatf("drop %0d: the host link sent %s, not SYNC, to the host's lingering R_RDY", step,
++                     primitive_name(agents[4].far_primitive)));
++    end
++    reference.checks++;
++    if (started) begin
++      sent++;
++    end else if (answered) begin
++      refused++;
++    end else begin
++      ended++;
++    end
++    $display("[bench] %t drop %0d, %0.2f ns after the host's R_RDY was released: %s", $realtime, step,
++             (dropped - released) / 1ns, started ? "the FIS started" : answered ? "refused after R_RDY" : "X_RDY ended before R_RDY");
 +  endtask
 +
 +  // A port's return from a READY drop, met by host FISes for it and by the far end's X_RDY in the first slot
@@ -1001,7 +1150,7 @@ index cb5b6b3..5b7da45 100644
    // Memory BIST, entered and left only while rst_n is low
    task automatic test_bist(bit with_fault);
      logic [9:0] expected_fail;
-@@ -2781,10 +3411,23 @@ module sata_pm_tb;
+@@ -2781,10 +3548,24 @@ module sata_pm_tb;
        "errors": test_errors();
        "collision": test_collision();
        "collision_data": test_collision_data();
@@ -1011,6 +1160,7 @@ index cb5b6b3..5b7da45 100644
 +        test_data_hold();
 +        stale_r_rdy_after_end();
 +        late_r_rdy();
++        drop_under_host_r_rdy();
 +      end
 +      "not_ready": begin
 +        test_grant_withdrawn();

@@ -16,7 +16,7 @@ The ECO is not signed off yet. Every check of the sign-off command but DRC
 has passed on it in separate ``--only`` runs, LVS and gate-level
 simulation among them, and the project's own checks passed, but no whole
 run has been made, DRC with the kit's extra rules has not run, and the
-late R_RDY branch (F4) is still not reached by the bench.
+late R_RDY branch (F4) was first reached by a later bench change (below).
 
 The faults
 ----------
@@ -55,16 +55,43 @@ do not allow in the committed bench, counted 5 grants on release 1.0 and
 none of them to a withdrawn request. The switch change of the patch makes
 the rule hold by design.
 
-F4, the late R_RDY branch, is reached by no committed run. Sign-off's
-coverage check lists it among the uncovered branches (rtl/link_control.sv
-of the patched copy, line 264, the else arm). Three ways were tried: an
-R_RDY aimed at the hold watchdog's end from the link control's own timing,
-which reached the branch on the third try but read the timing inside the
-chip; the same aim from the pins alone in run data_hold, which lands one
-core cycle off; and a drive's READY drop under the host's R_RDY, 128 tries
-at leads up to 232 ns, where the drop's effect reached the host port
-about 450 ns later than the leads swept. The next attempt is that sweep
-with leads of 330 to 480 ns.
+F4, the late R_RDY branch, was reached on the fourth way tried. Sign-off's
+coverage check had listed it among the uncovered branches (rtl/link_control.sv
+of the patched copy, line 264, the else arm). The first three ways missed:
+an R_RDY aimed at the hold watchdog's end from the link control's own
+timing, which reached the branch but read the timing inside the chip; the
+same aim from the pins alone in run data_hold, which landed one core cycle
+off; and a drive's READY drop under the host's R_RDY, 128 tries. A probe
+build that was not kept showed why the last one cannot work: the switch
+keeps its request to the host port after the source drive goes down, until
+the host port grants it, so the request never falls while X_RDY is out. It
+also showed why the second missed. Drive 0's Dwords reach the core in only
+6 of every 11 core cycles, so the watchdog's last cycle fell between two
+cycles that an R_RDY can reach (the arrival before it was granted, the one
+after it was a cycle late). An R_RDY takes 51 to 57 ns from the pins to the
+link control.
+
+Run data_hold now sends the host's Data FIS 27 ns later, which moves the
+watchdog's last cycle onto a reachable one, and keeps the aim of 180 ns
+from the pins. In the probe build the branch was taken with shifts of 13.4,
+26.8 and 40.1 ns at a lead of 180 ns, and at leads of 176 to 186 ns with the
+shift of 27 ns; 170 ns was a cycle late and 190 ns a cycle early. The
+committed case is one aimed try, since each try waits out the watchdog's
+65,536 cycles. ``signoff run signoff/sata_pm_eco.toml --only coverage`` on
+a copy with this bench no longer lists line 264, and ``--only
+bench,mutants,design`` passed with the same two survivors (18 and 107) and
+the twelve runs taking 38.2 s together. At the pins the branch reads as an
+R_RDY a cycle late: SYNC, no SOF, and R_ERR to the host. On release 1.0's
+RTL the same try ends in a stale SOF (link 0, state 7, last sent R_RDY), and
+data_hold fails first at its stale R_RDY case as before.
+
+The drive READY drop under the host's R_RDY stays in run data_hold as a
+check of its own: 16 drops a quarter core cycle apart, each of which must
+bring the host no good FIS. Every try sends the host the empty frame with a
+bad CRC. It needed one change to the host's link model: a frame of three
+Dwords can end while the model sends an ALIGN pair, before its link layer
+has moved from R_RDY to receiving, and the model now takes it as received
+after its R_RDY instead of reporting a frame without R_RDY.
 
 The change
 ----------

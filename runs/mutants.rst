@@ -154,9 +154,14 @@ under Weaknesses found by reasoning are fixed by the ECO and shown by its
 bench (runs/eco_link_control.rst). These weaknesses of the ECO were found
 by reasoning or in its runs, and none has a test that fails:
 
-- The late R_RDY branch is reached by no run of the ECO's bench (design
-  review F4). Three ways of reaching it from the pins are recorded in
-  runs/eco_link_control.rst.
+- The late R_RDY branch (design review F4) is reached by one aimed try in
+  run data_hold, with about 6 ns of margin each way, so a change of the
+  link control's timing can move it off the branch. At the pins it reads
+  as an R_RDY one cycle late, so only sign-off's coverage check shows that
+  it is reached.
+- The watchdog's four-cycle grant window is tested only by the
+  ``grant_after_withdraw`` case, which runs with ``+withdraw_tries`` and is
+  in none of sign-off's twelve runs. Mutant 18 survives there.
 - The receive window closes a few core cycles after RECV_READY falls back
   to LINK_IDLE on the far end's SYNC, so an SOF sent in those cycles,
   without R_RDY, is still written.
@@ -172,6 +177,8 @@ by reasoning or in its runs, and none has a test that fails:
   the mutant equals the original switch.
 - After a drive's link reset while its Data FIS waits for the host, the
   host port held X_RDY for more than 2 us in a bench sketch that was not
-  kept, and release 1.0 then sent the host a frame with no FIS Dword.
+  kept, and release 1.0 then sent the host a frame with no FIS Dword. Run data_hold now drops drive 1's READY 16 times
+  while its Data FIS waits for the host, and checks only that no good FIS
+  reaches the host; how long X_RDY lasts is not judged.
   The specification does not say whether that FIS is dropped or ended
   with an inverted CRC.
