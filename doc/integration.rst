@@ -78,7 +78,8 @@ Hand-off views
 ``make handoff`` runs the flow to the GDS, applies the functional ECO of
 the link control to release 1.0's routed layout, and writes the views of
 the ECO's layout into ``build/handoff/``, with a ``SHA256SUMS`` file beside
-them. The ECO's layout is not signed off yet (README, Functional ECO).
+them. The ECO's layout is release 1.1's signed-off chip (README, Release
+1.1).
 ``make handoff-release`` writes release 1.0's views into
 ``build/handoff_release/`` in the same way.
 

@@ -12,11 +12,11 @@ database (mk/eco.mk, flow/eco_functional.tcl). The runs below were made
 on commit 77ce07d and the build folder of release 1.0's flow, whose stage
 keys equal those of the release build.
 
-The ECO is not signed off yet. Every check of the sign-off command but DRC
-has passed on it in separate ``--only`` runs, LVS and gate-level
-simulation among them, and the project's own checks passed, but no whole
-run has been made, DRC with the kit's extra rules has not run, and the
-late R_RDY branch (F4) was first reached by a later bench change (below).
+The ECO was signed off in release 1.1 (runs/release_1_1.rst), whose
+whole runs from a clean checkout gave SIGNOFF PASS at the ECO's
+configuration with DRC and the kit's extra rules. The runs below came
+first, as ``--only`` runs on commit 77ce07d, and the late R_RDY branch
+(F4) was reached by a later bench change (below).
 
 The faults
 ----------
@@ -240,7 +240,8 @@ gatesim      pass    24 of 24
 lvs          pass    26 of 26
 goals        pass    the four ECO goals and the die area; the bench goals
                      passed in the bench run
-drc          open    not run, with or without the kit's extra rules
+drc          pass    3 of 3, 0 violations with the kit's extra rules, 6,479 s,
+                     in a run of its own on the same GDS (below)
 ===========  ======  =========================================================
 
 The goals check of the layout run reported an error for the three bench
@@ -291,11 +292,17 @@ Continuous integration
 release 1.0, the ECO's lock, design and bench (ci-eco-function), the PHY
 views, the unit benches and the flow checks.
 
-Not run
--------
+DRC of the ECO's GDS
+--------------------
 
-- No whole sign-off run of the ECO, and no DRC of its GDS: the kit's extra
-  rules take about 1 h 45 min on this die.
-- No ``--record`` and no ``--release`` run; runs/signoff.csv holds no
-  figures of the ECO's configuration.
-- ``make signoff`` from a clean checkout over both layouts has not run.
+``signoff run signoff/sata_pm_eco.toml --only drc`` on the ECO's GDS of
+this build passed on 2026-12-21 (3 of 3, 0 violations, the kit's extra
+rules included, 6,479 s). The 690 markers where a bond pad meets its I/O
+cell lie inside black boxes and are not counted, as in release 1.0.
+
+Not run here
+------------
+
+The whole sign-off, ``--record``, ``--release``, ``make signoff`` over
+both layouts from a clean checkout and ``make handoff`` are recorded in
+runs/release_1_1.rst.
