@@ -445,6 +445,8 @@ runs named here are those of the ECO's patched bench at commit 77ce07d
 run on the patched RTL by sign-off's bench check on the ECO's
 configuration, and on release 1.0's RTL by ``make eco-bench-release``,
 where the runs that show a fault failed (runs/eco_link_control.rst).
+Since the ECO's patches were folded into the sources, these runs are the
+chip bench's own and sign-off's bench check runs them on main's RTL.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,9 @@
 # Continuous integration
 
 CI_DIR    := $(BUILD)/ci
-CI_CHECKS ?= function eco-function views units flow-checks
+CI_CHECKS ?= function views units flow-checks
 
-.PHONY: ci ci-function ci-eco-function ci-views ci-units ci-flow-checks
+.PHONY: ci ci-function ci-views ci-units ci-flow-checks
 
 # run every check, report each, and fail if any failed
 ci:
@@ -22,10 +22,6 @@ ci:
 # sign-off's function checks on the RTL and the bench, coverage included
 ci-function:
 	signoff run signoff/sata_pm.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff
-
-# the same on the ECO's patched copy of the RTL and bench
-ci-eco-function: eco-src
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/signoff_eco
 
 # PHY views against their generator and the interface budget
 ci-views: check-views check-views-bad

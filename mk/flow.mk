@@ -83,7 +83,7 @@ $(eval $(call layout_stage,7_route,flow/route.tcl,$(FLOW_DIR)/6_cts.odb))
 $(eval $(call layout_stage,7_eco,flow/eco.tcl,$(FLOW_DIR)/7_route.odb))
 $(eval $(call layout_stage,8_finish,flow/finish.tcl,$(FLOW_DIR)/7_eco.odb))
 
-.PHONY: cts route eco finish handoff-release
+.PHONY: cts route eco finish handoff
 cts: $(FLOW_DIR)/6_cts.odb
 route: $(FLOW_DIR)/7_route.odb
 eco: $(FLOW_DIR)/7_eco.odb
@@ -113,21 +113,19 @@ $(FLOW_DIR)/8_finish_%.spef $(FLOW_DIR)/8_finish_%.lib: $(FLOW_DIR)/8_finish.odb
 	@FLOW_VIEW_CORNER=$* $(call run_layout,flow/views.tcl,$(FLOW_DIR)/8_view_$*.log)
 	@grep '^views:' $(FLOW_DIR)/8_view_$*.log
 
-# Hand-off views of release 1.0's layout. The hand-off of the chip, from the
-# functional ECO's layout, is make handoff (mk/signoff_eco.mk).
+# Hand-off views of the chip
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_RELEASE_DIR ?= $(BUILD)/handoff_release
-handoff-release: $(FLOW_DIR)/8_finish.gds $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_DIR)/8_finish_$(corner).lib $(FLOW_DIR)/8_finish_$(corner).spef)
-	@rm -rf $(HANDOFF_RELEASE_DIR) && mkdir -p $(HANDOFF_RELEASE_DIR)
-	@cp $(FLOW_DIR)/8_finish.gds $(HANDOFF_RELEASE_DIR)/$(FLOW_TOP).gds
-	@cp $(FLOW_DIR)/8_finish.lef $(HANDOFF_RELEASE_DIR)/$(FLOW_TOP).lef
-	@cp $(FLOW_DIR)/8_finish.v $(HANDOFF_RELEASE_DIR)/$(FLOW_TOP).v
+handoff: $(FLOW_DIR)/8_finish.gds $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_DIR)/8_finish_$(corner).lib $(FLOW_DIR)/8_finish_$(corner).spef)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	@cp $(FLOW_DIR)/8_finish.gds $(HANDOFF_DIR)/$(FLOW_TOP).gds
+	@cp $(FLOW_DIR)/8_finish.lef $(HANDOFF_DIR)/$(FLOW_TOP).lef
+	@cp $(FLOW_DIR)/8_finish.v $(HANDOFF_DIR)/$(FLOW_TOP).v
 	@for corner in $(FLOW_VIEW_CORNERS); do \
-	  cp $(FLOW_DIR)/8_finish_$$corner.lib $(HANDOFF_RELEASE_DIR)/$(FLOW_TOP)_$$corner.lib; \
-	  cp $(FLOW_DIR)/8_finish_$$corner.spef $(HANDOFF_RELEASE_DIR)/$(FLOW_TOP)_$$corner.spef; \
+	  cp $(FLOW_DIR)/8_finish_$$corner.lib $(HANDOFF_DIR)/$(FLOW_TOP)_$$corner.lib; \
+	  cp $(FLOW_DIR)/8_finish_$$corner.spef $(HANDOFF_DIR)/$(FLOW_TOP)_$$corner.spef; \
 	done
-	@for mode in $(FLOW_MODES); do cp $(FLOW_DIR)/8_finish_$$mode.sdc $(HANDOFF_RELEASE_DIR)/$(FLOW_TOP)_$$mode.sdc; done
-	@cd $(HANDOFF_RELEASE_DIR) && sha256sum * > SHA256SUMS && ls -l
+	@for mode in $(FLOW_MODES); do cp $(FLOW_DIR)/8_finish_$$mode.sdc $(HANDOFF_DIR)/$(FLOW_TOP)_$$mode.sdc; done
+	@cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS && ls -l
 
 # picture of the placed chip
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/5_2_place.odb

@@ -9,15 +9,15 @@ SIGNOFF_ARGS   ?=
 
 .PHONY: signoff signoff-command
 
-# the sign-off command on release 1.0's finished layout
-signoff-command: handoff-release
+# the sign-off command on the finished layout, after its hand-off views
+signoff-command: handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/sata_pm
 
-# Release 1.0's layout and the functional ECO's, each with the command and the
-# project's own checks; every one runs, and any failure fails
+# The sign-off command and the project's own checks on the finished layout;
+# every one runs, and any failure fails
 signoff:
 	@mkdir -p $(SIGNOFF_DIR); passed=0; failed=0; \
-	for check in signoff-command $(SIGNOFF_OWN) signoff-eco-command $(ECO_OWN); do \
+	for check in signoff-command $(SIGNOFF_OWN); do \
 	  echo "== signoff: $$check"; \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
 	    passed=$$((passed + 1)); echo "signoff: $$check passed"; \

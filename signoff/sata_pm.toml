@@ -105,10 +105,19 @@ from = ["u_phy_host.READY", "u_phy_drive*.READY", "u_core.u_control_registers.dr
 to = ["u_core.g_port_reset[*].u_rx_reset.*", "u_core.g_port_reset[*].u_tx_reset.*"]
 reason = "port link reset, asserted asynchronously in the port's receive and transmit domains and released by their reset_synchronizer"
 
+# Each port's edge resets reach clk_core through a reset synchronizer of its
+# own, whose output feeds the port's READY synchronizer, so READY itself
+# reaches only reset synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["u_core.g_port_reset[*].u_tx_reset.*", "u_core.g_port_reset[*].u_rx_reset.*"]
+to = ["u_core.g_port_reset[*].u_core_link_reset.*"]
+reason = "the port's transmit and receive resets, asserted asynchronously with the link reset, clear the port's core link reset synchronizer, which releases on clk_core two edges after both have ended"
+
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_phy_host.READY", "u_phy_drive*.READY"]
-reason = "each PHY's READY changes when its link comes up or drops, with no clock; the core domain takes the port's link reset through a synchronizer"
+from = ["*receive_open"]
+reason = "the link control's receive window, from clk_core into the port's clk_rx through a two-stage synchronizer; it opens well before and closes after the SOF that it qualifies"
 
 [[crossing]]
 scheme = "synchroniser"
