@@ -909,6 +909,113 @@ the virus composed again on its own netlist (133.85 mW), 1.25 times the
 virus drops 7.82 mV on VDD and 7.26 mV on VSS, against 24 mV. The build
 of release 1.0 (commit fe7cf9c) gave the same virus and the same drops.
 
+Respin for release 2.0
+----------------------
+
+Release 2.0 is a respin on all layers with the same pinout, pad ring,
+outline, clocks, modes and function as release 1.1. It recovers hold
+cells, cell area and power, and it adds spare cells so that the next
+change can be a metal-only ECO. The baseline is release 1.1's layout,
+measured by ``make respin-measure`` (Respin baseline record in runs/).
+The same command measures the respin.
+
+Baseline
+~~~~~~~~
+
+===============================  ==============================  ====================================
+figure                           release 1.1                     where it comes from
+===============================  ==============================  ====================================
+hold cells                       4,402 (55,013 um2)              Respin baseline record, Hold cells
+of them on SRAM BIST pins        2,453 (32,944 um2), bist only   same
+of them on SRAM data pins        544 (6,447 um2), func           same
+needed by no mode                1,055 (9,685 um2)               same
+synthesized cells                39,123 (plan 32,000)            sign-off, check size
+logic cells, ports / shared      30,421 / 7,237                  Respin baseline record, Cells by
+                                 (plan 27,500 / 4,500)           unit
+standard cell area               1,075,491 um2                   sign-off, check placement
+power at the workload            126.38 mW, of which 63.20 mW    sign-off, check power; Respin
+                                 is the SRAMs' fixed charge      baseline record, Power by class
+clock tree and registers         55.07 mW of the standard        Respin baseline record, Power by
+                                 cells' 58 mW                    class
+spare cells                      none                            layout
+===============================  ==============================  ====================================
+
+Clocking
+~~~~~~~~
+
+Three causes give most of the hold cells. In shift mode the SRAM clock
+pins run on ``clk_test`` and the SRAMs are written while the chains
+shift, although they capture nothing useful. In bist mode the SRAM's own
+hold time (0.85 to 0.93 ns at the slow corner) is longer than a
+register's clock to Q (0.36 ns), so every BIST collar pin on a balanced
+tree needs about 0.6 ns of delay. The SRAM data pins in func mode have
+the same cause behind the port clocks.
+
+The respin therefore stops every SRAM clock pin in shift mode behind a
+``clock_gate``, so that no SRAM pin is checked in shift mode without an
+exception. The BIST clock pins run only in bist mode. The tree builds
+each SRAM clock pin's branch ahead of the registers that drive it, by the
+macro's clock latency from its Liberty, and each BIST collar is placed by
+its SRAM. Register banks that load under one enable are clocked through a
+``clock_gate`` whose test enable is ``scan_en``, so that the chains still
+shift. The gated share of flops is reported on the synthesized netlist.
+
+Floorplan
+~~~~~~~~~
+
+The outline, pad ring, macro places and bands stay as in section
+Floorplan and power. Release 1.1 packed the logic in the middle and east
+of the core at a placement density of 0.60, while the north-west and
+south-west quarters stayed empty. The respin sets the density and any
+regions from the data flow, from the placement picture, the congestion
+map and the IR map, so that the host band and the switch are not packed.
+Spare cells, a mix of gates and flops of about 1% of the standard cell
+area, are spread evenly over the standard-cell rows with their inputs
+tied and outputs open, outside the scan chains. Their names start with
+``spare_``, so that a script finds them. Utilization reads lower than
+release 1.1's by what is recovered, since the outline is fixed.
+
+Power
+~~~~~
+
+The standard cells draw 58 mW at the workload, and the clock and the
+registers take 55 mW of that, so the power to recover lies in registers
+that are clocked while they hold their value. The SRAMs' charge of 6.32 mW
+each is fixed by the sign-off limits and does not fall. The respin
+enables each SRAM port only in a cycle that reads or writes it, which
+lowers the SRAMs' instance power and the composed virus.
+
+Targets
+~~~~~~~
+
+The targets follow from the baseline. Hold cells: the BIST pin class goes
+to nearly zero, the SRAM data pins to about a quarter, and the input
+port, PHY, scan hop and register classes stay (1,405 cells in release
+1.1). Cell area: the hold cells' 33,000 um2 on SRAM pins and the enable
+muxes of gated registers are recovered, and the spares add about 1%.
+Power: clock gating of at least half of the flops takes a quarter off
+the clock and register power. The cell count is held to the same
+function at descriptor depth 4, and the plan's 32,000 is not reached
+without cutting function (Respin baseline record, Cells by unit).
+
+=============================  ================  ==================  =============================
+target                         release 1.1       release 2.0         judged by
+=============================  ================  ==================  =============================
+hold cells                     4,402             at most 1,800       ``make respin-measure``
+hold cell area                 55,013 um2        at most 22,000 um2  ``make respin-measure``
+standard cell area             1,075,491 um2     at most 1,010,000   sign-off goal
+                                                 um2, spares in
+power at the workload          126.38 mW         at most 112 mW      sign-off goal
+synthesized cells              39,123            at most 38,000      sign-off goal
+spare cells                    none              0.8 to 1.5% of the  ``make check-spares``
+                                                 cell area, spread
+drop at 1.25 times the virus   7.84 mV           at most 24 mV       ``make ir-virus``
+=============================  ================  ==================  =============================
+
+Sign-off has no figure that counts hold cells or spare cells, so those
+targets are judged by the project's own checks. The sign-off goals are in
+the sign-off configuration.
+
 Budgets
 -------
 

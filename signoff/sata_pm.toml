@@ -193,3 +193,19 @@ input_ns = [0.0, 0.0]
 name = "scan_out*"
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
+
+# Goals of the respin for release 2.0, from the baseline of release 1.1
+# (specification, Respin for release 2.0, Targets). Hold cells and spare
+# cells have no sign-off figure and are judged by make respin-measure and
+# make check-spares.
+[[goal]]
+figure = "cell_area_um2"
+max = 1010000
+
+[[goal]]
+figure = "power_mw"
+max = 112
+
+[[goal]]
+figure = "synth_cells"
+max = 38000
