@@ -105,8 +105,9 @@ clock-report-bad:
 	@echo "clock-report-bad: the bad case fails as it must"
 
 # IR maps at 1.25 times the power of the workload's power-virus window. Sign-off's
-# instance power is taken once it exists, else the workload runs on the netlist.
-IR_SIGNOFF_POWER ?= $(firstword $(wildcard $(BUILD)/signoff/power/instances.tsv $(BUILD)/signoff/*/power/instances.tsv))
+# own instance power is taken once it exists, else the workload runs on the
+# netlist. A table that another run left in the build folder is never taken.
+IR_SIGNOFF_POWER ?= $(firstword $(wildcard $(BUILD)/signoff/sata_pm/power/instances.tsv $(BUILD)/signoff/power/instances.tsv))
 IR_DEF ?= $(OWN_LAYOUT_DEF)
 IR_NETLIST ?= $(IR_DEF:.def=.v)
 IR_SPEF ?= $(wildcard $(IR_DEF:.def=.spef))

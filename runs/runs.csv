@@ -23,3 +23,4 @@ signoff_third,2026-12-21,7ada331,signoff,0.629,0.000,0.090,26,0,1068600
 release_1_0,2026-12-21,fe7cf9c,signoff,0.629,0.000,0.090,26,0,1068600
 eco_link_control,2026-12-21,77ce07d,signoff without drc,0.600,0.000,0.091,4,0,1075491
 release_1_1,2026-12-22,8737ade,signoff,0.600,0.000,0.091,4,0,1075491
+folded_signoff,2026-12-22,6177833,signoff,0.853,0.000,0.065,16,0,1080163
