@@ -9,6 +9,7 @@ UNIT_EDGES_SOURCES := \
 	rtl/synchronizer.sv \
 	rtl/reset_synchronizer.sv \
 	rtl/clock_mux.sv \
+	rtl/clock_gate.sv \
 	rtl/fis_buffer.sv \
 	rtl/rx_front_end.sv \
 	rtl/tx_back_end.sv \

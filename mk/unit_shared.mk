@@ -12,7 +12,7 @@ UNIT_SHARED_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno
 
 UNIT_SHARED_REGS_FILES := rtl/pm_pkg.sv rtl/synchronizer.sv rtl/spi_target.sv \
   rtl/control_registers.sv tb/unit/shared_regs_tb.sv $(UNIT_SHARED_CELLS)
-UNIT_SHARED_MBIST_FILES := rtl/clock_mux.sv rtl/fis_buffer.sv rtl/mbist_controller.sv \
+UNIT_SHARED_MBIST_FILES := rtl/clock_mux.sv rtl/clock_gate.sv rtl/fis_buffer.sv rtl/mbist_controller.sv \
   rtl/mbist_collar.sv tb/unit/shared_mbist_tb.sv $(UNIT_SHARED_CELLS) $(UNIT_SHARED_SRAM)
 
 UNIT_SHARED_BROKEN := regs:dummy regs:first regs:port15 regs:same mbist:pass mbist:stuck

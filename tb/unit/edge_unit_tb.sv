@@ -130,6 +130,7 @@ module edge_unit_tb;
 
     fis_buffer #(.WRITE_ON_CORE(0)) u_rx_buffer (
       .bist_mode   (1'b0),
+      .test_mode   (1'b0),
       .clk_core    (clk_core),
       .clk_wr_func (clk_rx[p]),
       .clk_rd_func (clk_core),
@@ -177,6 +178,7 @@ module edge_unit_tb;
 
     fis_buffer #(.WRITE_ON_CORE(1)) u_tx_buffer (
       .bist_mode   (1'b0),
+      .test_mode   (1'b0),
       .clk_core    (clk_core),
       .clk_wr_func (clk_core),
       .clk_rd_func (clk_tx),
@@ -204,6 +206,7 @@ module edge_unit_tb;
 
   // Add a spare transmit buffer for the BIST mode checks
   logic        spare_bist = 1'b0;
+  logic        spare_test = 1'b0;
   logic        spare_wr_en = 1'b0;
   logic [7:0]  spare_wr_addr = '0;
   logic [31:0] spare_wr_data = '0;
@@ -222,6 +225,7 @@ module edge_unit_tb;
 
   fis_buffer #(.WRITE_ON_CORE(1)) u_spare_buffer (
     .bist_mode   (spare_bist),
+    .test_mode   (spare_test),
     .clk_core    (clk_core),
     .clk_wr_func (clk_core),
     .clk_rd_func (clk_tx),
@@ -822,6 +826,29 @@ module edge_unit_tb;
       check(value == 32'hA5A5_0005, $sformatf("BIST mode blocked the functional write (%h)", value));
       spare_read(8'd6, value);
       check(value == 32'h0000_C0DE, $sformatf("BIST write seen by the functional port (%h)", value));
+
+      // Write and read with test_mode high, as scan shift does
+      $display("test: fis_buffer stops its SRAM in test mode");
+      spare_test = fault != "testmode_sram";
+      spare_write(8'd5, 32'h5C4A_0005);
+      spare_bist = 1'b1;
+      @(negedge clk_core);
+      spare_bist_en = 1'b1;
+      spare_a_men   = 1'b1;
+      spare_a_wen   = 1'b1;
+      spare_a_addr  = 8'd6;
+      spare_a_din   = 32'h5C4A_0006;
+      @(negedge clk_core);
+      spare_a_men   = 1'b0;
+      spare_a_wen   = 1'b0;
+      spare_bist_en = 1'b0;
+      spare_bist    = 1'b0;
+      spare_test    = 1'b0;
+      repeat (4) @(posedge clk_core);
+      spare_read(8'd5, value);
+      check(value == 32'hA5A5_0005, $sformatf("test mode blocks the functional write (%h)", value));
+      spare_read(8'd6, value);
+      check(value == 32'h0000_C0DE, $sformatf("test mode blocks the BIST write (%h)", value));
     end
 
     // Hold idle primitives across the links through CONT, junk and ALIGN

@@ -102,6 +102,7 @@ module shared_mbist_tb;
       .WRITE_ON_CORE (index % 2)
     ) u_buffer (
       .bist_mode   (bist_mode),
+      .test_mode   (1'b0),
       .clk_core    (clk),
       .clk_wr_func ((index % 2) ? clk : link_clk),
       .clk_rd_func ((index % 2) ? link_clk : clk),
