@@ -112,6 +112,7 @@ module edge_unit_tb;
     rx_front_end u_rx (
       .clk             (clk_rx[p]),
       .rst_n           (rst_rx_n[p]),
+      .scan_en         (1'b0),
       .rx_data         (rx_data[p]),
       .rx_k            (rx_k[p]),
       .buf_wr_en       (rxb_wr_en[p]),
@@ -158,6 +159,7 @@ module edge_unit_tb;
     tx_back_end u_tx (
       .clk              (clk_tx),
       .rst_n            (rst_tx_n),
+      .scan_en          (1'b0),
       .tx_data          (tx_data[p]),
       .tx_k             (tx_k[p]),
       .buf_rd_en        (txb_rd_en[p]),
