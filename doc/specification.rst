@@ -550,8 +550,8 @@ of the ``clk_tx`` tree. The receive clocks are defined in shift mode too,
 because the PHYs keep sending into the receive registers while those run on
 ``clk_test``.
 
-Clock muxes and gate
-~~~~~~~~~~~~~~~~~~~~
+Clock muxes and gates
+~~~~~~~~~~~~~~~~~~~~~
 
 Each clock that reaches registers passes a ``clock_mux`` that selects
 ``test_clk`` while ``test_mode`` is high (``u_clk_core_mux``,
@@ -560,8 +560,46 @@ SRAM clock pins that are not on ``clk_core`` (the receive buffer's write
 port and the transmit buffer's read port) pass a second ``clock_mux``
 inside ``fis_buffer`` that selects ``clk_core`` while ``bist_mode`` is high,
 because the SRAM's Liberty times ``DOUT`` only from the functional clock pin.
-The BIST logic runs on ``clk_core`` through the clock gate
-``u_bist_clock_gate``, enabled by ``bist_mode`` and by ``test_mode``.
+
+Every clock gate is a ``clock_gate``, which holds the kit's integrated clock
+gate ``sg13g2_slgcp_1``. The wrapper drives the cell's ``GATE`` pin with the
+enable or the test enable, and its ``SCE`` pin with the test enable. The
+cell opens on either pin alone, but OpenSTA stops the clock on a constant
+low ``GATE`` whatever ``SCE`` holds, so a gate opened only by ``SCE`` would
+look stopped to timing while it runs.
+
+==================================  ==========  ==============================  ===============  ==========================
+gate                                clock       open while                      test enable      what it clocks
+==================================  ==========  ==============================  ===============  ==========================
+``u_bist_clock_gate``               clk_core    ``bist_mode`` high              ``test_mode``    BIST sequencer and collars
+``fis_buffer`` ``u_clk_a_gate``,    port clock  ``test_mode`` low               tied low         SRAM ``A_CLK``, ``B_CLK``
+``u_clk_b_gate``                    after mux
+``fis_buffer`` ``u_clk_bist_gate``  clk_core    ``bist_mode`` high and          tied low         SRAM ``A_BIST_CLK``,
+                                                ``test_mode`` low                                ``B_BIST_CLK``
+``tx_back_end`` ``g_queue_entry``   clk_tx      the entry takes a fetched       ``scan_en``      one queue entry, 32 bits
+                                                Dword
+``rx_front_end`` ``g_mark_entry``   clk_rx      the marker is pushed            ``scan_en``      one marker entry, 11 bits
+``frame_engine`` ``g_desc_entry``   clk_core    the descriptor is written       ``scan_en``      one descriptor, 16 bits
+``frame_engine``                    clk_core    the marker is written, or       ``scan_en``      one marker entry, 10 bits
+``g_tx_mark_entry``                             ``port_reset``
+``frame_engine``                    clk_core    ``in_valid`` or ``port_reset``  ``scan_en``      the input Dword, 32 bits
+``u_input_clock_gate``
+==================================  ==========  ==============================  ===============  ==========================
+
+The SRAM clocks stop while ``test_mode`` is high, so the SRAMs keep their
+contents through scan and no SRAM pin is timed in shift mode. The BIST clock
+pins run only in bist mode, because the macro takes them only while
+``BIST_EN`` is high. The read data registers behind each SRAM stay on the
+ungated port clock, so they shift with their chain.
+
+A register bank behind a gate loads on every edge that reaches it, and keeps
+its reset. A bank with the synchronous port reset has its gate opened by
+``port_reset`` too. ``scan_en`` opens these gates so that the chains shift,
+and in capture they follow the enable. Synchronizers and reset
+synchronizers are never gated. ``port_reset`` is held in bist mode, so the
+descriptor gates stay closed there and their registers are timed only in
+func and shift. ``make gated-share`` gives the share of flops behind a gate
+in the synthesized netlist.
 
 Modes
 ~~~~~
@@ -723,7 +761,8 @@ changes clock domain. The stages of each synchronizer follow one another in
 one chain, so that every stage but the last shifts into its own next stage
 alone, and no chain ends inside a synchronizer. In shift mode ``test_mode`` is high, the clock muxes select ``clk_test``, the
 reset synchronizers and the SPI target's ``spi_cs_n`` reset are held
-inactive, and the chains shift at 25 MHz while ``scan_en`` is high.
+inactive, the SRAM clocks are stopped, and the chains shift at 25 MHz while
+``scan_en`` is high, which also opens every register bank's clock gate.
 ``scan_out`` is tied low in the RTL until the chains are stitched.
 
 Memory BIST
@@ -732,7 +771,8 @@ Memory BIST
 ``bist_mode`` may change only while ``rst_n`` is low. While it is high,
 all ports are held in a port link reset and the functional memory enables
 are forced low inside ``fis_buffer``. The SRAM clock muxes therefore switch
-under idle memories. The sequencer starts when the core leaves reset and
+under idle memories. The SRAMs' BIST clock pins get ``clk_core`` through
+their buffer's BIST clock gate only in this mode. The sequencer starts when the core leaves reset and
 sets the done bit about 5,130 core cycles later (37.3 us). The result is
 read over SPI in the BIST status register. The bench runs ``bist_pass`` and
 ``bist_fail`` check that the test passes, and that it flags exactly the two
