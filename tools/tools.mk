@@ -51,3 +51,15 @@ sim_activity = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeo
 
 # A run stopped at its time limit exits 1: $(1) activity file of that run
 sim_stopped_at_limit = grep -q '^timeout ' $(1).status
+
+# cells of each unit, synthesized with the hierarchy kept for the count:
+# $(1) folder of the reports, $(2) log
+define run_unit_cells
+SYNTH_REPORTS=$(1) \
+SYNTH_SOURCES="$(FLOW_RTL)" \
+SYNTH_PARAMETERS="DESCRIPTOR_DEPTH=$(DESCRIPTOR_DEPTH)" \
+FLOW_SDC=$(FLOW_SDC) \
+SYNTH_SDC_DIR=/opt/signoff \
+SYNTH_THREADS=$(FLOW_THREADS) \
+gatesyn tools/unit_cells.tcl > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
