@@ -56,6 +56,15 @@ global-place: $(FLOW_DIR)/5_1_gplace.odb
 stitch: $(FLOW_DIR)/5_1_stitch.odb
 place: $(FLOW_DIR)/5_2_place.odb $(FLOW_DIR)/place.png
 
+# cells of each unit and registers by group, beside the chip's synthesis
+.PHONY: unit-cells
+unit-cells: $(FLOW_DIR)/1_synth.v
+	@echo "unit cells: synthesis with the hierarchy kept"
+	@mkdir -p $(FLOW_DIR)/unit_cells
+	@$(call run_unit_cells,$(FLOW_DIR)/unit_cells,$(FLOW_DIR)/unit_cells/synth.log)
+	@python3 tools/unit_cells.py $(FLOW_DIR)/unit_cells/unit_cells.txt $< > $(FLOW_DIR)/unit_cells/table.txt
+	@cat $(FLOW_DIR)/unit_cells/table.txt
+
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.key
 	@echo "synthesis: $(FLOW_TOP), DESCRIPTOR_DEPTH=$(DESCRIPTOR_DEPTH)"
 	@rm -rf $(FLOW_DIR)/1_synth_stages
