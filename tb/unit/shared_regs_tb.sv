@@ -383,21 +383,26 @@ module shared_regs_tb;
     check_answer("WRITE drive 2 SControl", answer, 4'd2, 8'h50, 8'h00, value);
     check("drive_det_reset pins", {28'h0, drive_det_reset}, 32'h0000_0004);
 
-    // set and clear SError bits
+    // set and clear SError bits, which the ports set only at 25, 21, 10 and 9
     @(posedge clk);
     #0.5;
-    port_serror_set[2] = 32'h0420_0200;
+    port_serror_set[2] = 32'h0220_0600;
     @(posedge clk);
     #0.5;
     port_serror_set[2] = '0;
     port15(h2d(CMD_READ_PM, CONTROL_PORT, REG_ERROR_INFO, 32'h0), answer);
     check_answer("READ error info", answer, CONTROL_PORT, 8'h50, 8'h00, value);
     check("READ error info value", value, 32'h0000_0004);
+    port15(h2d(CMD_READ_PM, 4'd2, REG_SERROR, 32'h0), answer);
+    check_answer("READ drive 2 SError", answer, 4'd2, 8'h50, 8'h00, value);
+    check("READ drive 2 SError, four bits set", value, 32'h0220_0600);
     port15(h2d(write_command, 4'd2, REG_SERROR, 32'h0020_0200), answer);
     check_answer("WRITE drive 2 SError", answer, 4'd2, 8'h50, 8'h00, value);
     port15(h2d(CMD_READ_PM, 4'd2, REG_SERROR, 32'h0), answer);
     check_answer("READ drive 2 SError", answer, 4'd2, 8'h50, 8'h00, value);
-    check("READ drive 2 SError after clear", value, 32'h0400_0000);
+    check("READ drive 2 SError after clear", value, 32'h0200_0400);
+    port15(h2d(write_command, 4'd2, REG_SERROR, 32'h0200_0400), answer);
+    check_answer("WRITE drive 2 SError", answer, 4'd2, 8'h50, 8'h00, value);
 
     // presence pins through the synchronizer
     drive_present_n = 4'b1010;
