@@ -127,6 +127,9 @@ set sram_strap_pitch  20.0
 
 # placement
 set place_density 0.60
+
+# Each BIST collar is held within this depth of the logic channel in front of its SRAM.
+set collar_depth 30.0
 set place_seed    1
 
 # clock tree

@@ -102,7 +102,78 @@ foreach sram [$block getInsts] {
 }
 puts "Capture registers held at their SRAM pins: $captured"
 
+# Place each BIST collar in a region in front of the SRAM that it drives, so
+# that its paths into the SRAM's BIST pins stay short. The collar is found as
+# the module that drives those pins, and takes the logic channel's half on the
+# SRAM's side.
+set collars 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set drivers [dict create]
+  foreach iterm [$sram getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match ?_BIST_* $pin] || [string match *CLK $pin] || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal]} {
+        set name [[$source getInst] getName]
+        dict incr drivers [string range $name 0 [string last . $name]]
+      }
+    }
+  }
+  set collar [lindex [lsort -stride 2 -index 1 -integer -decreasing $drivers] 0]
+  if {$collar eq "" || [string first $collar [$sram getName]] == 0} {
+    error "no BIST collar drives [$sram getName]"
+  }
+  set box [$sram getBBox]
+  set depth [ord::microns_to_dbu [expr {$pin_edge_halo + $collar_depth}]]
+  if {[$sram getOrient] eq "R0"} {
+    set y0 [expr {[$box yMin] - $depth}]
+    set y1 [expr {[$box yMin] - [ord::microns_to_dbu $pin_edge_halo]}]
+  } else {
+    set y0 [expr {[$box yMax] + [ord::microns_to_dbu $pin_edge_halo]}]
+    set y1 [expr {[$box yMax] + $depth}]
+  }
+  set region [odb::dbRegion_create $block collar_$collars]
+  odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+  set group [odb::dbGroup_create $region collar_$collars]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string first $collar [$inst getName]] == 0} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "Collar %-32s %4d cells in front of %s" [string trimright $collar .] $members [$sram getName]]
+  incr collars
+}
+if {$collars != 10} {
+  error "found $collars BIST collars for 10 SRAMs"
+}
+
+# Hold the nets between synchronizer stages unbuffered through the placer's
+# timing repair, because the scan stitcher shifts each stage straight into the
+# next and stops on a buffer between them.
+set held_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {\.stage\\?\[[0-9]+\\?\]} [$inst getName]] && [$inst findITerm Q] ne "NULL"} {
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
+puts "Synchronizer stage nets held: [llength $held_nets]"
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 write_db $results/5_1_gplace.odb
 write_def $results/5_1_gplace.def
