@@ -130,6 +130,23 @@ set place_density 0.60
 
 # Each BIST collar is held within this depth of the logic channel in front of its SRAM.
 set collar_depth 30.0
+
+# Spare cells for metal-only changes: groups of this mix, each with its own
+# tie cell, at about this share of the standard-cell area, spread on a grid
+# over the rows. They are named spare_<kind>_<n> and stay out of scan.
+set spare_mix {
+  sg13g2_dfrbp_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1  2
+  sg13g2_inv_2   2
+  sg13g2_buf_2   1
+  sg13g2_mux2_1  1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_xor2_1  1
+}
+set spare_share   0.010
+set spare_pattern spare_*
 set place_seed    1
 
 # clock tree

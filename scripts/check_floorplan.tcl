@@ -391,12 +391,15 @@ proc tied_high {iterm} {
 
 # scan: every rising-edge flop has its scan twin. Falling-edge flops are left
 # out of scan on purpose, since their scan enable could not settle in half a
-# test clock.
+# test clock. Spare flops stay out too, and check_spares.tcl counts them.
 set scan_flops 0
 set plain_flops 0
 set falling_plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match $spare_pattern [$inst getName]]} {
+    continue
+  }
   if {[info exists scan_twins([$master getName])]} {
     lassign [clock_trace [$inst findITerm CLK] func] root inversions
     if {$inversions % 2} {
