@@ -126,7 +126,11 @@ set sram_strap_width  2.0
 set sram_strap_pitch  20.0
 
 # placement
-set place_density 0.60
+# The standard cells after the tree and repair fill about 40% of the rows
+# left beside the SRAMs and their halos. At 0.60 the placer packed them into the
+# middle and east and left the north-west and south-west quarters empty, so the
+# target sits just above the mean fill and leaves room for tree and hold cells.
+set place_density 0.45
 
 # Each BIST collar is held within this depth of the logic channel in front of its SRAM.
 set collar_depth 30.0
