@@ -580,9 +580,9 @@ gate                                clock       open while                      
                                                 Dword
 ``rx_front_end`` ``g_mark_entry``   clk_rx      the marker is pushed            ``scan_en``      one marker entry, 11 bits
 ``frame_engine`` ``g_desc_entry``   clk_core    the descriptor is written       ``scan_en``      one descriptor, 16 bits
-``frame_engine``                    clk_core    the marker is written, or       ``scan_en``      one marker entry, 10 bits
-``g_tx_mark_entry``                             ``port_reset``
-``frame_engine``                    clk_core    ``in_valid`` or ``port_reset``  ``scan_en``      the input Dword, 32 bits
+``frame_engine``                    clk_core    the marker is written           ``scan_en``      one marker entry, 10 bits
+``g_tx_mark_entry``
+``frame_engine``                    clk_core    ``in_valid``                    ``scan_en``      the input Dword, 32 bits
 ``u_input_clock_gate``
 ==================================  ==========  ==============================  ===============  ==========================
 
