@@ -47,19 +47,30 @@ Each of the five ports has two edge units, a frame engine and a link state
 machine. The switch, the control registers, the SPI target and the memory
 BIST are shared.
 
-=======================  ====================  ==========  ==========================================
-unit                     clock                 instances   function
-=======================  ====================  ==========  ==========================================
-``rx_front_end``         port's ``clk_rx_*``   5           decode, descramble, CRC check, buffer write
-``tx_back_end``          ``clk_tx``            5           buffer read, scramble, primitives, ALIGN
-``frame_engine``         ``clk_core``          5           descriptors, port field, CRC regeneration
-``link_control``         ``clk_core``          5           link state machine of the port
-``pm_switch``            ``clk_core``          1           routing and host-link arbitration
-``control_registers``    ``clk_core``          1           GSCR, PSCR, pins, BIST status
-``spi_target``           ``clk_spi``           1           SPI mode 0 target
-``mbist_controller``     ``clk_core``, gated   1           March C- sequencer
-``mbist_collar``         ``clk_core``, gated   10          BIST pins and compare, one an SRAM
-=======================  ====================  ==========  ==========================================
+=======================  ====================  ==========  =======  ==========================================
+unit                     clock                 instances   cells    function
+=======================  ====================  ==========  =======  ==========================================
+``rx_front_end``         port's ``clk_rx_*``   5           1,315    decode, descramble, CRC check, buffer write
+``tx_back_end``          ``clk_tx``            5           1,771    buffer read, scramble, primitives, ALIGN
+``frame_engine``         ``clk_core``          5           2,325    descriptors, port field, CRC regeneration
+``link_control``         ``clk_core``          5           266      link state machine of the port
+``pm_switch``            ``clk_core``          1           1,515    routing and host-link arbitration
+``control_registers``    ``clk_core``          1           1,368    GSCR, PSCR, pins, BIST status
+``spi_target``           ``clk_spi``           1           503      SPI mode 0 target
+``mbist_controller``     ``clk_core``, gated   1           157      March C- sequencer
+``mbist_collar``         ``clk_core``, gated   10          267      BIST pins and compare, one an SRAM
+=======================  ====================  ==========  =======  ==========================================
+
+The cells column gives one instance, synchronizers included, from ``make
+unit-cells`` on commit f7f258c, which synthesizes the chip once more with
+every module kept and optimised across its borders. That count is about 1%
+above the flat synthesis (35,995 against 35,576 cells), and logic near a
+border may land in either unit. A port (its four units, its two buffer
+wrappers and ``pm_port``) comes to about 5,870 cells against the plan's
+5,500. The shared logic (switch, registers, SPI target, BIST, ``pm_core``
+and the top level) comes to about 6,650 against 4,500, of which the ten BIST
+collars take 2,670. The Cells by unit record gives the figures before
+and after the respin's reductions.
 
 Receive front end
 ~~~~~~~~~~~~~~~~~
@@ -69,9 +80,10 @@ recovered clock and decodes primitives in the next stage. It drops ALIGN
 wherever it stands and expands CONT, taking the primitive before CONT as
 repeated until the next primitive other than ALIGN and dropping the junk
 Dwords after CONT. Between SOF and EOF it descrambles each Dword, writes it
-into the receive buffer and runs the CRC-32 over every Dword but the last,
-which is the received CRC. At EOF it pushes a marker (end pointer, CRC
-result, bad flag) into a four-entry marker FIFO.
+into the receive buffer and runs the CRC-32 over every Dword, the received
+CRC included. The CRC passes when the remainder is zero, which is exactly
+when the CRC of the Dwords before the last equals the last. At EOF it pushes
+a marker (end pointer, CRC result, bad flag) into a four-entry marker FIFO.
 
 A frame is marked bad when it is cut by SYNC or DMAT, when it holds no FIS
 Dword, when it overruns the buffer, or when a non-data FIS runs past 7

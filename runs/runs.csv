@@ -23,3 +23,5 @@ signoff_third,2026-12-21,7ada331,signoff,0.629,0.000,0.090,26,0,1068600
 release_1_0,2026-12-21,fe7cf9c,signoff,0.629,0.000,0.090,26,0,1068600
 eco_link_control,2026-12-21,77ce07d,signoff without drc,0.600,0.000,0.091,4,0,1075491
 release_1_1,2026-12-22,8737ade,signoff,0.600,0.000,0.091,4,0,1075491
+unit_cells_before,2026-12-22,6f93f50,5_2_place,0.599,0.000,,,,984354
+unit_cells_after,2026-12-22,f7f258c,5_2_place,0.894,0.000,,,,886803
