@@ -605,12 +605,13 @@ pins run only in bist mode, because the macro takes them only while
 ungated port clock, so they shift with their chain.
 
 A register bank behind a gate loads on every edge that reaches it, and keeps
-its reset. A bank with the synchronous port reset has its gate opened by
-``port_reset`` too. ``scan_en`` opens these gates so that the chains shift,
-and in capture they follow the enable. Synchronizers and reset
-synchronizers are never gated. ``port_reset`` is held in bist mode, so the
-descriptor gates stay closed there and their registers are timed only in
-func and shift. ``make gated-share`` gives the share of flops behind a gate
+its asynchronous reset. No gated bank takes the synchronous port reset.
+Each is read only under a valid flag or pointer that the port reset clears,
+so a gate's enable is the one condition under which its bank changes.
+``scan_en`` opens these gates so that the chains shift, and in capture they
+follow the enable. Synchronizers and reset synchronizers are never gated.
+The descriptor gates' enable is low under ``port_reset``, which is held in
+bist mode, so their registers are timed only in func and shift. ``make gated-share`` gives the share of flops behind a gate
 in the synthesized netlist.
 
 Modes
@@ -775,6 +776,15 @@ alone, and no chain ends inside a synchronizer. In shift mode ``test_mode`` is h
 reset synchronizers and the SPI target's ``spi_cs_n`` reset are held
 inactive, the SRAM clocks are stopped, and the chains shift at 25 MHz while
 ``scan_en`` is high, which also opens every register bank's clock gate.
+
+``test_mode`` may change only while ``rst_n`` is low, ``test_clk`` is
+stopped low and ``bist_mode`` is low. The SRAM clock gates and the clock
+muxes then switch while the SRAM enables come from registers that leave
+shift holding scan data, so the tester holds ``rst_n`` low for at least 16
+``clk_core`` cycles after ``test_mode`` falls, which clears the enable
+registers before normal operation. The SRAM contents are not kept through
+scan: a clock edge at the switch may write a word, so the chip treats the
+buffers as empty after reset.
 ``scan_out`` is tied low in the RTL until the chains are stitched.
 
 Memory BIST
@@ -789,9 +799,8 @@ sets the done bit about 5,130 core cycles later (37.3 us). The result is
 read over SPI in the BIST status register. The bench runs ``bist_pass`` and
 ``bist_fail`` check that the test passes, and that it flags exactly the two
 SRAMs with a planted fault (a stuck bit in drive 1's transmit buffer and a
-read fault in drive 3's receive buffer). Both passed on the RTL at commit
-6e54498, and both must also pass on the final netlist, where they have not
-yet been run.
+read fault in drive 3's receive buffer). Both pass on the RTL, and sign-off's gate-level check runs
+them on the synthesized and the final netlist.
 
 Floorplan and power
 -------------------
@@ -1033,20 +1042,27 @@ Power
 The standard cells draw 58 mW at the workload, and the clock and the
 registers take 55 mW of that, so the power to recover lies in registers
 that are clocked while they hold their value. The SRAMs' charge of 6.32 mW
-each is fixed by the sign-off limits and does not fall. The respin
-enables each SRAM port only in a cycle that reads or writes it, which
-lowers the SRAMs' instance power and the composed virus.
+each is fixed by the sign-off limits and does not fall, and the composed
+virus keeps every SRAM port busy in every cycle of its windows. The SRAM
+enables were read for power: each port's enable is already high only in
+a cycle that reads or writes it (``wr_en``, ``rd_en`` and the BIST
+steps), so the respin leaves them as they are. The rest of the 126.38 mW
+is the SRAMs' instance power (4.30 mW), the PHYs (0.44 mW) and the pads
+(0.09 mW).
 
 Targets
 ~~~~~~~
 
-The targets follow from the baseline. Hold cells: the BIST pin class goes
-to nearly zero, the SRAM data pins to about a quarter, and the input
-port, PHY, scan hop and register classes stay (1,405 cells in release
-1.1). Cell area: the hold cells' 33,000 um2 on SRAM pins and the enable
-muxes of gated registers are recovered, and the spares add about 1%.
-Power: clock gating of at least half of the flops takes a quarter off
-the clock and register power. The cell count is held to the same
+The targets follow from the baseline. Hold cells: the BIST pin class
+(2,453) goes to nearly zero and the SRAM data pins (544) to about a
+quarter, while the input port, PHY, scan hop and register classes (1,405
+cells in release 1.1, of which the repair margin takes most of the 1,055
+that no mode needs) stay, which leaves about 400 cells for what the SRAM
+classes keep. Cell area: the 75,500 um2 to recover come from the hold
+cells on SRAM pins (about 37,800 um2), the enable muxes that clock
+gating removes and the logic that the units shed, less the spares' 1%.
+Power: 112 mW asks for 14.4 mW (26%) off the clock and register power of
+55.07 mW, from the register banks that the gates hold still. The cell count is held to the same
 function at descriptor depth 4, and the plan's 32,000 is not reached
 without cutting function (Respin baseline record, Cells by unit).
 
