@@ -631,3 +631,192 @@ chip bench's own and sign-off's bench check runs them on main's RTL.
        SError bit.
      - Bench run ``not_ready``: 300 Dwords sent without R_RDY.
      - covered now
+
+Respin for release 2.0
+----------------------
+
+Findings G1 to G18 come from a review of the respin's clock structure,
+given only the requirements and the changed sections of the Specification
+(Units, Clocking with Clock muxes and gates and Modes, Test, and Respin for
+release 2.0, as they stood before the fixes below). The review worked
+concrete cases through those sections: shift entry and exit with an SRAM
+access under way, BIST start after shift, the SRAM clocks at a mode
+change, spare cells against scan, and equivalence and LVS with spares and
+gates. It found the wrapper's test enable, the banks' capture behaviour,
+the synchronizer order in the chains and BIST start under the written rule
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - G1
+     - ``test_mode`` rises or falls during an SRAM write: the test mux and
+       the SRAM clock gate switch on unordered paths, so a runt or an
+       extra edge can write a word, and on shift exit the enable
+       registers still hold scan data. No rule ordered ``test_mode``
+       against ``rst_n``, so the claim that the SRAMs keep their contents
+       through scan did not hold.
+     - serious
+     - Specification, Scan: ``test_mode`` changes only with ``rst_n`` low,
+       ``test_clk`` stopped low and ``bist_mode`` low, ``rst_n`` stays low
+       for 16 core cycles after it falls, and the buffers count as empty
+       after reset. The claim is dropped.
+     - No run stages a mode change under traffic. The scan flush check
+       enters and leaves shift with ``rst_n`` low.
+     - planned
+   * - G2
+     - If the collars had a synchronous reset or none, ``BIST_EN`` would be
+       unknown after power-up in func, where their clock is stopped.
+     - serious
+     - The collar registers have the asynchronous ``rst_n`` reset, so
+       ``BIST_EN`` is low from reset without a clock.
+     - The four-state reset check of ``make signoff`` on the RTL and the
+       final netlist.
+     - planned
+   * - G3
+     - In bist mode timing reads ``DOUT`` from ``B_CLK`` while the macro
+       reads on ``B_BIST_CLK``; their arrival difference moves the real
+       setup and hold at the compare registers.
+     - serious
+     - Both pins are on ``clk_core`` in bist mode, one behind the BIST
+       clock mux and gate, the other behind the BIST clock gate. Their
+       arrival difference at each SRAM is to be reported by the clock
+       tree stage and bounded.
+     - Not yet reported.
+     - open
+   * - G4
+     - The BIST clock muxes switch with the SRAM gate open, so a glitch at
+       the mux output reaches the pin.
+     - minor
+     - ``bist_mode`` changes only with ``rst_n`` low, which holds every
+       SRAM enable low. Whether the macro ignores a runt with its enables
+       low is not stated in its views.
+     - Not run.
+     - open
+   * - G5
+     - The text said banks with the port reset have their gates opened by
+       it, and that the descriptor gates stay closed in bist mode; both
+       cannot hold.
+     - minor
+     - Reworded: no gated bank takes the synchronous port reset, and the
+       descriptor gates' enable is low under ``port_reset``.
+     - Sign-off's constrained and slack checks in bist mode.
+     - planned
+   * - G6
+     - A gate that opens on one condition misses a bank bit that changes
+       on another, and an enable from a register without reset gives an
+       unknown clock.
+     - minor
+     - Each gated bank changes only on its enable, and its enable comes
+       from reset registers (Specification, Clock muxes and gates).
+     - The chip bench's twelve runs and the unit benches pass on the
+       gated RTL. A proof of each gated bank against an enable mux was not
+       run.
+     - planned
+   * - G7
+     - A crossing source behind a gate and a synchronous reset of one
+       domain could give a torn read of a marker entry.
+     - note
+     - The marker entries take no synchronous reset, and a closed gate
+       holds the source still.
+     - Sign-off's crossings check.
+     - planned
+   * - G8
+     - Registers and pins are left unclocked on purpose in some modes
+       (BIST logic in func, SRAM pins in shift, spare flops).
+     - minor
+     - The constraints check fails only an endpoint that no mode times,
+       and sign-off's constrained check judges each mode.
+     - ``make check-constraints``; sign-off's constrained check.
+     - planned
+   * - G9
+     - Bist-mode crossings at the SRAMs (a ``clk_core`` read port into a
+       transmit-clock register, receive-clock registers into a
+       ``clk_core`` write port).
+     - minor
+     - Listed in the sign-off configuration as crossings of bist mode
+       whose pins carry nothing there.
+     - Sign-off's crossings check.
+     - planned
+   * - G10
+     - Spare flops with tied clock and reset, outside the chains, can't be
+       used by a metal-only ECO without a clock and reset of the right
+       domain, and their faults are untestable.
+     - minor
+     - The mix, names, placement and the stage at which spares enter the
+       flow are given in the Specification (Respin for release 2.0,
+       Floorplan). A trial ECO on a spare was not made.
+     - ``make check-spares``.
+     - open
+   * - G11
+     - Equivalence and LVS see spares, tie cells and lock-up latches that
+       the RTL lacks.
+     - minor
+     - The proof takes the scan outputs off and holds ``scan_en`` and
+       ``test_mode`` at 0; spares have no load. LVS reads the final
+       database's netlist.
+     - ``make equivalence-routed``; sign-off's equiv, rtl and lvs checks.
+     - planned
+   * - G12
+     - Enabling the SRAMs only on an access would lower the composed
+       virus below the requirement's every-SRAM-busy load.
+     - serious
+     - The SRAM enables are unchanged (they were already per access),
+       and the composed virus keeps every SRAM port busy in every cycle of
+       its windows.
+     - ``make ir-virus``.
+     - planned
+   * - G13
+     - The power target did not follow from the stated saving, and 5.2 mW
+       of the workload was unexplained.
+     - minor
+     - Derived again: 112 mW needs 14.4 mW off the clock and register
+       power; the 5.2 mW are the SRAMs' instance power, the PHYs and the
+       pads.
+     - Sign-off's power check and goal.
+     - planned
+   * - G14
+     - The hold and area targets did not add up as written.
+     - minor
+     - Derived again by class and by source (Specification, Respin for
+       release 2.0, Targets).
+     - ``make respin-measure``; sign-off's placement figures.
+     - planned
+   * - G15
+     - The modes table lists fewer clocks than the clocks table defines
+       for shift and bist, and does not say where ``tx_clk_out`` is taken.
+     - note
+     - Not changed in this respin.
+     - Not run.
+     - open
+   * - G16
+     - In capture, the read data registers take a stopped SRAM's output
+       and the first receive registers take asynchronous PHY data.
+     - note
+     - No pattern generation is in scope; the scan flush check shifts
+       only.
+     - Not run.
+     - open
+   * - G17
+     - BIST on the final netlist had not been shown.
+     - note
+     - Sign-off's gate-level check runs the bench, ``bist_pass`` and
+       ``bist_fail`` among its runs, on the synthesized and the final
+       netlist.
+     - Sign-off's gatesim check.
+     - planned
+   * - G18
+     - No density or region figures were given, and utilization falls in
+       the fixed outline.
+     - note
+     - The Specification's Floorplan subsection of the respin gives the
+       density and regions.
+     - ``make check-floorplan``.
+     - planned
