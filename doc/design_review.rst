@@ -668,9 +668,8 @@ sound.
        ``test_clk`` stopped low and ``bist_mode`` low, ``rst_n`` stays low
        for 16 core cycles after it falls, and the buffers count as empty
        after reset. The claim is dropped.
-     - No run stages a mode change under traffic. The scan flush check
-       enters and leaves shift with ``rst_n`` low.
-     - planned
+     - No run stages a mode change under traffic.
+     - open
    * - G2
      - If the collars had a synchronous reset or none, ``BIST_EN`` would be
        unknown after power-up in func, where their clock is stopped.
