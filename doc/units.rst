@@ -362,9 +362,10 @@ port    number  name                         fields
 ======  ======  ===========================  ==================================
 
 SError bits set by the ports (for the host port in register 132 of port 15):
-bit 9 (E, a non-data FIS lost after the retry limit, in the SError of the
-port that failed to deliver it), bit 21 (C, a received frame with a bad CRC), bit 26 (F, a malformed
-frame or unknown port field).
+bit 9 (C, a non-data FIS lost after the retry limit, in the SError of the
+port that failed to deliver it), bit 10 (P, in the SError of the drive that
+the host's Data FIS waited for), bit 21 (C, a received frame with a bad
+CRC) and bit 25 (F, a malformed frame or unknown port field).
 
 ``led[i]`` (i = 0 host, 1..4 drive i-1) is high while that port's link is up
 or its LED control bit is set.
