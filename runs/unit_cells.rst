@@ -144,6 +144,22 @@ receive, worst    +2.046              +2.407
 clk_spi           +4.587              +4.614
 ================  ==================  ==================
 
+``signoff run signoff/sata_pm.toml --only
+lock,design,bench,coverage,mutants --out <build>/signoff_function`` on
+commit eaee261 (the RTL of f7f258c) passed all five checks in 11 minutes.
+Coverage is 96.3% of lines and 95.2% of branches. Of the mutants drawn over
+all logic 29 were caught, one was proved equivalent, one was set aside by
+rule and one survived. Of those in control logic 19 were caught, one was
+proved equivalent and one survived. The two survivors are survivors 18 and
+105 of the Surviving mutants record under new numbers, in logic that this
+change did not touch, and stand as that record states (equivalent by
+reasoning, and equivalent and proved):
+
+.. code-block:: text
+
+   survivor 19 (all): rtl/pm_switch.sv:171: u_core.u_switch.withdraw_count[1] inverted (Yosys's $aldff, pin Q, bit 1 of 2)
+   survivor 106 (control): rtl/mbist_controller.sv:76: u_core.u_mbist_controller.port_b stuck at 0 in 'if (element_two_ops & ~second_op) begin'
+
 The transmit back end alone was also proved equal to its release 1.1 RTL
 from reset with eqcheck (mode reset, registers free, exit 0 in 125 s), and
 the same job failed at once, as it must, with HOLDA decoded as HOLD. The
@@ -161,6 +177,10 @@ Tried and dropped
 - The XOR-tree form on the receive scrambler, whole (291 cells more) and on
   the next state alone (238 more, -2.43 ns).
 - The XOR-tree form on the frame engine's transmit CRC (122 cells more).
+- The head entry copy in the frame engine without the port reset (126
+  cells more, although the clear gates went).
+- One register decode for the port-15 and the SPI request, selected before
+  the decode (144 cells more).
 
 Not done
 --------
