@@ -131,7 +131,7 @@ pass, both mutants caught). The shared-registers unit bench set SError bit
 were synthesized but not simulated one by one.
 
 On f7f258c: ``make place equivalence early BUILD=<build> FLOW_THREADS=4``
-passed (eqcheck exit 0 against the RTL, and the early sign-off's lock,
+passed (the equivalence checker exits 0 against the RTL, and the early sign-off's lock,
 exceptions, sdc and constrained checks). Timing after placement, with ideal
 clocks (``build/flow/5_2_timing.txt``):
 
@@ -161,7 +161,7 @@ reasoning, and equivalent and proved):
    survivor 106 (control): rtl/mbist_controller.sv:76: u_core.u_mbist_controller.port_b stuck at 0 in 'if (element_two_ops & ~second_op) begin'
 
 The transmit back end alone was also proved equal to its release 1.1 RTL
-from reset with eqcheck (mode reset, registers free, exit 0 in 125 s), and
+from reset by the equivalence checker (mode reset, registers free, exit 0 in 125 s), and
 the same job failed at once, as it must, with HOLDA decoded as HOLD. The
 same proof for the receive front end, with the write data masked by the
 write enable, ran out of its 900 s budget (exit 2), so it is not a pass.
