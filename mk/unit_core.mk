@@ -33,7 +33,7 @@ UNIT_CORE_MODELS := \
 	-v $(UNIT_CORE_CELLS)/sg13g2_udp.v \
 	-v $(UNIT_CORE_CELLS)/sg13g2_stdcell.v
 
-# run one group with UNIT_CORE_TEST=basic, errors or throughput
+# run one group with UNIT_CORE_TEST=basic, errors, markers or throughput
 UNIT_CORE_TEST ?= all
 
 .PHONY: unit-core
@@ -51,15 +51,22 @@ $(UNIT_CORE_DIR)/Vcore_unit_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
 # Survivors of the mutation run, each rebuilt from a mutated copy of the RTL.
 # A target passes only when the bench runs to its end and the named check
 # fails on the mutated port. A build failure or a crash fails the target.
-UNIT_CORE_MUTANTS := 110 25
+UNIT_CORE_MUTANTS := 110 25 109
 
+unit-core-mutant110: MUTANT_TEST := basic
 unit-core-mutant110: MUTANT_FILES := rtl/frame_engine.sv
 unit-core-mutant110: MUTANT_LINES := 1
 unit-core-mutant110: MUTANT_CHECK := FAIL drive 3 frame engine ends each non-data FIS on the beat of its last Dword
 
+unit-core-mutant25: MUTANT_TEST := basic
 unit-core-mutant25: MUTANT_FILES := rtl/link_control.sv rtl/pm_port.sv
 unit-core-mutant25: MUTANT_LINES := 5
 unit-core-mutant25: MUTANT_CHECK := FAIL drive 1 link control goes from SEND straight to SYNC after each answer
+
+unit-core-mutant109: MUTANT_TEST := markers
+unit-core-mutant109: MUTANT_FILES := rtl/frame_engine.sv
+unit-core-mutant109: MUTANT_LINES := 1
+unit-core-mutant109: MUTANT_CHECK := FAIL drive 0 receives every FIS intact and in order past full transmit markers
 
 .PHONY: unit-core-mutants $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))
 unit-core-mutants: $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))
@@ -85,8 +92,8 @@ $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS)): unit-core-mutant%: $(UNIT_CO
 	  +define+FUNCTIONAL --top-module core_unit_tb --Mdir $$dir/obj -o ../Vcore_unit_tb \
 	  $$sources $(UNIT_CORE_BENCH) $(UNIT_CORE_MODELS) > $$dir/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $$dir/build.log; echo "unit-core-mutant$*: FAILED, the mutant did not build"; exit 1; }; \
-	echo "unit-core-mutant$*: running +test=basic"; \
-	$$dir/Vcore_unit_tb +test=basic > $$dir/run.log 2>&1; status=$$?; \
+	echo "unit-core-mutant$*: running +test=$(MUTANT_TEST)"; \
+	$$dir/Vcore_unit_tb +test=$(MUTANT_TEST) > $$dir/run.log 2>&1; status=$$?; \
 	grep -E '^FAIL|^[0-9]+ passed, [0-9]+ failed$$' $$dir/run.log; \
 	if [ $$status -ne 0 ]; then echo "unit-core-mutant$*: FAILED, the bench exited with $$status"; exit 1; fi; \
 	if ! grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$dir/run.log; then \

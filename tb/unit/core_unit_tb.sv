@@ -317,6 +317,15 @@ module core_unit_tb;
     end
   end
 
+  // transmit marker pointers of each port
+  logic [4:0][2:0] tx_mark_wr_now;
+  logic [4:0][2:0] tx_mark_rd_now;
+
+  for (genvar p = 0; p < 5; p++) begin : g_mark_taps
+    assign tx_mark_wr_now[p] = dut.g_port[p].u_port.u_frame_engine.tx_mark_wr;
+    assign tx_mark_rd_now[p] = dut.g_port[p].u_port.u_frame_engine.tx_mark_rd;
+  end
+
   // far end access by index
   function automatic int received_count(input int port);
     case (port)
@@ -867,6 +876,67 @@ module core_unit_tb;
     check(received_count(3) == prior + 1 && same_words(received_words(3, prior), words), "first FIS after the host reset is delivered");
   endtask
 
+  // A full transmit marker FIFO must keep its head entry until the back end
+  // releases it. Each port is filled once with every entry at the head.
+  task automatic test_marker_full();
+    dword_queue_t frames[5];
+    int source;
+    int prior;
+    int pad;
+    int fills;
+    int delivered;
+    bit in_order;
+    $display("-- transmit markers full, each entry at the head once");
+    for (int p = 0; p < 5; p++) begin
+      source    = (p == 4) ? 0 : 4;
+      fills     = 0;
+      delivered = 0;
+      for (int head = 0; head < 4; head++) begin
+        // step the marker write pointer to the entry under test
+        pad   = (head - int'(tx_mark_wr_now[p][1:0])) & 3;
+        prior = received_count(p);
+        for (int n = 0; n < pad; n++) begin
+          send(source, (p == 4) ? register_d2h(8'h50) : register_h2d(p, 8'hEC), 1'b0);
+        end
+        wait_received(p, prior + pad, 20000);
+        idle(200);
+
+        // hold the far end off while five FISes queue for it
+        link_enable[p] = 1'b0;
+        prior = received_count(p);
+        for (int n = 0; n < 5; n++) begin
+          frames[n] = (p == 4) ? register_d2h(8'h50 + 8'(n)) : register_h2d(p, 8'hE0 + 8'(n));
+          send(source, frames[n], 1'b0);
+        end
+        idle(3000);
+        if (tx_mark_wr_now[p] - tx_mark_rd_now[p] == 3'd4 && tx_mark_rd_now[p][1:0] == 2'(head)) begin
+          fills++;
+        end else begin
+          $display("%s transmit markers not full with entry %0d at the head (write %0d, read %0d)",
+                   port_name(p), head, tx_mark_wr_now[p], tx_mark_rd_now[p]);
+        end
+
+        // release the far end and compare
+        link_enable[p] = 1'b1;
+        wait_received(p, prior + 5, 40000);
+        in_order = (received_count(p) == prior + 5);
+        for (int n = 0; n < 5 && in_order; n++) begin
+          in_order = same_words(received_words(p, prior + n), (p == 4) ? upstream_copy(frames[n], 0) : frames[n])
+                     && received_crc_ok(p, prior + n);
+          delivered += in_order;
+        end
+        if (!in_order) begin
+          $display("%s FISes out of order or damaged after a fill with entry %0d at the head (%0d received)",
+                   port_name(p), head, received_count(p) - prior);
+        end
+        idle(500);
+      end
+      check(fills == 4, $sformatf("%s transmit markers fill with each entry at the head (%0d of 4)", port_name(p), fills));
+      check(delivered == 20, $sformatf("%s receives every FIS intact and in order past full transmit markers (%0d of 20)",
+                                       port_name(p), delivered));
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -909,6 +979,9 @@ module core_unit_tb;
       test_drive_reset();
       test_queue_full();
       test_host_reset();
+    end
+    if (only == "all" || only == "markers") begin
+      test_marker_full();
     end
     if (only == "all" || only == "throughput") begin
       test_throughput_down();
