@@ -25,6 +25,7 @@ UNIT_CORE_RTL := \
 
 UNIT_CORE_BENCH := \
 	tb/unit/core_far_end.sv \
+	tb/unit/clock_gate_watch.sv \
 	tb/unit/core_unit_tb.sv
 
 UNIT_CORE_MODELS := \
@@ -51,7 +52,7 @@ $(UNIT_CORE_DIR)/Vcore_unit_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
 # Survivors of the mutation run, each rebuilt from a mutated copy of the RTL.
 # A target passes only when the bench runs to its end and the named check
 # fails on the mutated port. A build failure or a crash fails the target.
-UNIT_CORE_MUTANTS := 110 25 109
+UNIT_CORE_MUTANTS := 110 25 109 15
 
 unit-core-mutant110: MUTANT_TEST := basic
 unit-core-mutant110: MUTANT_FILES := rtl/frame_engine.sv
@@ -67,6 +68,11 @@ unit-core-mutant109: MUTANT_TEST := markers
 unit-core-mutant109: MUTANT_FILES := rtl/frame_engine.sv
 unit-core-mutant109: MUTANT_LINES := 1
 unit-core-mutant109: MUTANT_CHECK := FAIL drive 0 receives every FIS intact and in order past full transmit markers
+
+unit-core-mutant15: MUTANT_TEST := markers
+unit-core-mutant15: MUTANT_FILES := rtl/clock_gate.sv rtl/frame_engine.sv
+unit-core-mutant15: MUTANT_LINES := 3
+unit-core-mutant15: MUTANT_CHECK := FAIL every gated clock rises with its source clock
 
 .PHONY: unit-core-mutants $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))
 unit-core-mutants: $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))

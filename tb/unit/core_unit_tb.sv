@@ -125,6 +125,10 @@ module core_unit_tb;
     end
   endtask
 
+  // rises of every gated clock, counted by the bound clock_gate_watch
+  int gated_edges;
+  int gated_off_edges;
+
   // Gray pointers at every crossing
   int gray_jumps;
   int gray_steps;
@@ -948,6 +952,8 @@ module core_unit_tb;
     failed      = 0;
     gray_jumps  = 0;
     gray_steps  = 0;
+    gated_edges = 0;
+    gated_off_edges = 0;
     seed        = 1;
     rst_n       = 1'b0;
     phy_ready   = '0;
@@ -990,6 +996,9 @@ module core_unit_tb;
 
     check(gray_jumps == 0 && gray_steps > 0,
           $sformatf("every Gray pointer moves by at most one bit a cycle (%0d steps, %0d jumps)", gray_steps, gray_jumps));
+    check(gated_off_edges == 0 && gated_edges > 0,
+          $sformatf("every gated clock rises with its source clock (%0d rises, %0d with the source low; designed timing, regression check)",
+                    gated_edges, gated_off_edges));
 
     // End of each frame, every port. Every port has such frames in the basic
     // group, while another single group may leave a port without any.
