@@ -34,7 +34,7 @@ UNIT_CORE_MODELS := \
 	-v $(UNIT_CORE_CELLS)/sg13g2_udp.v \
 	-v $(UNIT_CORE_CELLS)/sg13g2_stdcell.v
 
-# run one group with UNIT_CORE_TEST=basic, errors, markers or throughput
+# run one group with UNIT_CORE_TEST=basic, errors, markers, throughput or capture
 UNIT_CORE_TEST ?= all
 
 .PHONY: unit-core
@@ -52,7 +52,7 @@ $(UNIT_CORE_DIR)/Vcore_unit_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
 # Survivors of the mutation run, each rebuilt from a mutated copy of the RTL.
 # A target passes only when the bench runs to its end and the named check
 # fails on the mutated port. A build failure or a crash fails the target.
-UNIT_CORE_MUTANTS := 110 25 109 15
+UNIT_CORE_MUTANTS := 110 25 109 15 16
 
 unit-core-mutant110: MUTANT_TEST := basic
 unit-core-mutant110: MUTANT_FILES := rtl/frame_engine.sv
@@ -73,6 +73,11 @@ unit-core-mutant15: MUTANT_TEST := markers
 unit-core-mutant15: MUTANT_FILES := rtl/clock_gate.sv rtl/frame_engine.sv
 unit-core-mutant15: MUTANT_LINES := 3
 unit-core-mutant15: MUTANT_CHECK := FAIL every gated clock rises with its source clock
+
+unit-core-mutant16: MUTANT_TEST := capture
+unit-core-mutant16: MUTANT_FILES := rtl/clock_mux.sv rtl/pm_core.sv
+unit-core-mutant16: MUTANT_LINES := 3
+unit-core-mutant16: MUTANT_CHECK := FAIL host FIS answered in test mode with the core on test_clk
 
 .PHONY: unit-core-mutants $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))
 unit-core-mutants: $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))

@@ -24,6 +24,9 @@ module core_unit_tb;
   logic [4:0]       led;
   logic [3:0]       drive_power_en;
   logic [4:0]       link_enable;
+  logic             test_mode;
+  logic             test_clk;
+  logic [4:0]       link_clk;
 
   initial begin
     core_clk = 1'b0;
@@ -35,6 +38,11 @@ module core_unit_tb;
     forever #6.6665 tx_clk = !tx_clk;
   end
 
+  initial begin
+    test_clk = 1'b0;
+    forever #20 test_clk = !test_clk;
+  end
+
   // recovered clocks a little off the transmit clock, as with spread and drift
   for (genvar p = 0; p < 5; p++) begin : g_rx_clock
     initial begin
@@ -42,6 +50,9 @@ module core_unit_tb;
       #(1.1 * p);
       forever #(6.660 + 0.003 * p) rx_clk[p] = !rx_clk[p];
     end
+
+    // the far ends send on test_clk while the receive registers run on it
+    assign link_clk[p] = test_mode ? test_clk : rx_clk[p];
   end
 
   // descriptor queue depth of the chip's build
@@ -52,11 +63,11 @@ module core_unit_tb;
   ) dut (
     .rst_n           (rst_n),
     .bist_mode       (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_en         (1'b0),
     .scan_in         (6'd0),
     .scan_out        (scan_out),
-    .test_clk        (1'b0),
+    .test_clk        (test_clk),
     .core_clk_in     (core_clk),
     .tx_clk_in       (tx_clk),
     .tx_clk_out      (tx_clk_out),
@@ -77,31 +88,31 @@ module core_unit_tb;
   );
 
   core_far_end #(.IS_HOST(1'b1), .PORT(4)) u_host (
-    .link_clk (rx_clk[4]), .dut_clk (tx_clk_out), .enable (link_enable[4]),
+    .link_clk (link_clk[4]), .dut_clk (tx_clk_out), .enable (link_enable[4]),
     .to_dut_data (rx_data[4]), .to_dut_k (rx_k[4]),
     .from_dut_data (tx_data[4]), .from_dut_k (tx_k[4])
   );
 
   core_far_end #(.IS_HOST(1'b0), .PORT(0)) u_drive0 (
-    .link_clk (rx_clk[0]), .dut_clk (tx_clk_out), .enable (link_enable[0]),
+    .link_clk (link_clk[0]), .dut_clk (tx_clk_out), .enable (link_enable[0]),
     .to_dut_data (rx_data[0]), .to_dut_k (rx_k[0]),
     .from_dut_data (tx_data[0]), .from_dut_k (tx_k[0])
   );
 
   core_far_end #(.IS_HOST(1'b0), .PORT(1)) u_drive1 (
-    .link_clk (rx_clk[1]), .dut_clk (tx_clk_out), .enable (link_enable[1]),
+    .link_clk (link_clk[1]), .dut_clk (tx_clk_out), .enable (link_enable[1]),
     .to_dut_data (rx_data[1]), .to_dut_k (rx_k[1]),
     .from_dut_data (tx_data[1]), .from_dut_k (tx_k[1])
   );
 
   core_far_end #(.IS_HOST(1'b0), .PORT(2)) u_drive2 (
-    .link_clk (rx_clk[2]), .dut_clk (tx_clk_out), .enable (link_enable[2]),
+    .link_clk (link_clk[2]), .dut_clk (tx_clk_out), .enable (link_enable[2]),
     .to_dut_data (rx_data[2]), .to_dut_k (rx_k[2]),
     .from_dut_data (tx_data[2]), .from_dut_k (tx_k[2])
   );
 
   core_far_end #(.IS_HOST(1'b0), .PORT(3)) u_drive3 (
-    .link_clk (rx_clk[3]), .dut_clk (tx_clk_out), .enable (link_enable[3]),
+    .link_clk (link_clk[3]), .dut_clk (tx_clk_out), .enable (link_enable[3]),
     .to_dut_data (rx_data[3]), .to_dut_k (rx_k[3]),
     .from_dut_data (tx_data[3]), .from_dut_k (tx_k[3])
   );
@@ -149,7 +160,8 @@ module core_unit_tb;
 
   // Sample on the falling edge, half a cycle clear of the writers. A cycle
   // that starts or ends in the port's reset may clear a pointer at once,
-  // because the reader is then held in reset too.
+  // because the reader is then held in reset too. Test mode moves every
+  // domain to test_clk, so it is skipped like a reset.
   for (genvar p = 0; p < 5; p++) begin : g_gray_watch
     logic [8:0] rd_ptr_seen;
     logic [2:0] mark_rd_seen;
@@ -166,9 +178,9 @@ module core_unit_tb;
     logic       rx_reset;
     logic       tx_reset;
 
-    assign core_reset = !dut.core_rst_n || dut.g_port[p].u_port.port_reset;
-    assign rx_reset   = !dut.rx_rst_n[p];
-    assign tx_reset   = !dut.tx_rst_n[p];
+    assign core_reset = !dut.core_rst_n || dut.g_port[p].u_port.port_reset || test_mode;
+    assign rx_reset   = !dut.rx_rst_n[p] || test_mode;
+    assign tx_reset   = !dut.tx_rst_n[p] || test_mode;
 
     // published in the core clock
     always @(negedge core_clk) begin
@@ -231,7 +243,7 @@ module core_unit_tb;
     bit         answered;
     int         answer_age;
 
-    assign core_reset = !dut.core_rst_n || dut.g_port[p].u_port.port_reset;
+    assign core_reset = !dut.core_rst_n || dut.g_port[p].u_port.port_reset || test_mode;
 
     initial begin
       stored_frames[p]     = 0;
@@ -941,6 +953,44 @@ module core_unit_tb;
     end
   endtask
 
+  // In capture every clock is test_clk and the SRAM clocks stop, but the
+  // link control still runs, so the host's X_RDY must be answered.
+  task automatic test_capture();
+    int answers;
+    int prior;
+    dword_queue_t words;
+    $display("-- capture in test mode, every clock on test_clk");
+    idle(200);
+    answers   = answers_ok(4) + answers_err(4);
+    test_mode = 1'b1;
+    send(4, register_h2d(0, 8'hEC), 1'b0);
+    for (int i = 0; i < 2000 && answers_ok(4) + answers_err(4) == answers; i++) begin
+      @(posedge test_clk);
+    end
+    check(answers_ok(4) + answers_err(4) == answers + 1,
+          $sformatf("host FIS answered in test mode with the core on test_clk (%0d answers)", answers_ok(4) + answers_err(4) - answers));
+
+    // leave test mode through a chip reset
+    idle(20);
+    test_mode   = 1'b0;
+    rst_n       = 1'b0;
+    phy_ready   = '0;
+    link_enable = '0;
+    u_host.send_queue.delete();
+    idle(20);
+    rst_n = 1'b1;
+    idle(20);
+    phy_ready   = 5'b11111;
+    link_enable = 5'b11111;
+    idle(100);
+    words = register_h2d(0, 8'hEC);
+    prior = received_count(0);
+    send(4, words, 1'b0);
+    wait_received(0, prior + 1, 20000);
+    check(received_count(0) == prior + 1 && same_words(received_words(0, prior), words) && received_crc_ok(0, prior),
+          "drive 0 takes a FIS after test mode and a reset");
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -958,6 +1008,7 @@ module core_unit_tb;
     rst_n       = 1'b0;
     phy_ready   = '0;
     link_enable = '0;
+    test_mode   = 1'b0;
     if (!$value$plusargs("test=%s", only)) begin
       only = "all";
     end
@@ -992,6 +1043,9 @@ module core_unit_tb;
     if (only == "all" || only == "throughput") begin
       test_throughput_down();
       test_throughput_up();
+    end
+    if (only == "all" || only == "capture") begin
+      test_capture();
     end
 
     check(gray_jumps == 0 && gray_steps > 0,
