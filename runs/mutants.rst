@@ -1,21 +1,28 @@
 Surviving mutants
 =================
 
-The list below comes from sign-off's bench, coverage and mutants checks on
-the RTL of commit bf2ffc4, with the bench of the working tree that adds two
-cases to run ``data_hold`` (``signoff run signoff/sata_pm.toml --only
-bench,coverage,mutants -j 3``). The mutant numbers are those of that run,
-and they replace the numbers of the earlier list from commit 75e372b.
+The list below comes from sign-off's lock, design, bench, coverage and
+mutants checks on the respin's RTL of commit 3a0a719 (``signoff run
+signoff/sata_pm.toml --only lock,design,bench,coverage,mutants``). The RTL
+that the report names by its hashes is that of 3a0a719, and the next
+commit, ffd671d, changes only comments in rtl/. The mutant numbers are
+those of that run, and they replace the numbers of the earlier list from
+commit bf2ffc4 (old 18 is now 19, old 105 is now 108).
 
-The check passed, with 28 of 30 mutants caught over all logic and 18 of 20
-in control logic. Four survived.
+The check passed, with 27 of 30 mutants caught over all logic (one more
+proved equivalent by the check itself) and 18 of 20 in control logic. Five
+survived.
 
 .. code-block:: text
 
-   survivor 18 (all): rtl/pm_switch.sv:171: u_core.u_switch.withdraw_count[1] inverted (Yosys's $aldff, pin Q, bit 1 of 2)
-   survivor 25 (all): rtl/link_control.sv:262: bit 1 of a constant inverted in 'if (far_r_ok || far_r_err || far_sync) begin'
-   survivor 105 (control): rtl/mbist_controller.sv:76: u_core.u_mbist_controller.port_b stuck at 0
-   survivor 110 (control): rtl/frame_engine.sv:279: u_core.g_port[3].u_port.u_frame_engine.read_issue stuck at 0 in 'read_issue && read_last'
+   survivor 15 (all): rtl/clock_gate.sv:17: u_core.g_port[0].u_port.u_frame_engine.g_desc_entry[0].u_clock_gate.clk inverted at pin CLK of u_core.g_port[3].u_port.u_frame_engine.g_tx_mark_entry[2].u_clock_gate.u_gate
+   survivor 16 (all): rtl/clock_mux.sv:10: u_core.g_clk_rx[0].u_clk_rx_mux.clk_b stuck at 1 at pin A1 of u_core.u_clk_core_mux.u_mux
+   survivor 19 (all): rtl/pm_switch.sv:171: u_core.u_switch.withdraw_count[1] inverted (Yosys's $aldff, pin Q, bit 1 of 2)
+   survivor 108 (control): rtl/mbist_controller.sv:76: u_core.u_mbist_controller.port_b stuck at 0 in 'if (element_two_ops & ~second_op) begin', in the logic of u_core.u_mbist_controller.port_b
+   survivor 109 (control): rtl/frame_engine.sv:869: u_core.g_port[0].u_port.u_frame_engine.marker_write stuck at 1 in 'marker_write && tx_mark_wr[1:0] == 2'(i)', in the logic of u_core.g_port[0].u_port.u_frame_engine.g_tx_mark_entry[2].u_clock_gate.enable
+
+The clock net in the names of 15 and 16 is one of several names of the same
+net (``clk_core`` and ``test_clk``). The mutation sits at the named pin.
 
 .. list-table::
    :header-rows: 1
@@ -24,18 +31,106 @@ in control logic. Four survived.
    * - survivor
      - finding
      - state
-   * - 18
-     - Every reader of the register sees bit 1 inverted, both the compare
-       that makes ``hold_timeout`` and the increment. From the cleared
-       register the mutant reads 2, 1, 0 and 3 over the three increments
-       after the withdrawal, where the RTL reads 0, 1, 2 and 3, so
-       ``hold_timeout`` rises in the same cycle and the grant window keeps
-       its four cycles. The proof gave no verdict within its time, as the
-       16-bit hold count must first reach 65,535. The mutation, applied by
-       hand to a copy of the RTL, gave the same answers at the same
-       simulated times as the RTL in run ``data_hold`` with
-       ``+withdraw_offset=14 +withdraw_tries=3``.
+   * - 15
+     - The gate cell of drive 3's transmit marker entry 2 sees ``clk_core``
+       inverted, so the entry loads on the falling edge in the middle of the
+       cycle in which the marker is written, half a cycle before the RTL
+       loads it, and with the same value. Every reader waits for the entry
+       through ``tx_mark_wr_gray``, which moves only at the next rising
+       edge and then passes the back end's two-stage synchronizer, and the
+       entry is written only when the FIFO has a free place. No pin and no
+       register outside the entry sees a difference, which is reasoning, not
+       a proof. The core unit bench now binds a watch to every
+       ``clock_gate`` that counts rises of the gated clock while the source
+       clock is low (designed timing, a regression check). ``make
+       unit-core-mutant15`` builds that bench with the inversion on drive
+       3's entry 2 alone (tests/cases/mutant15.sed) and runs the new
+       ``markers`` group, which writes every entry of every port. The watch
+       fails there, with 5 rises of that gate's clock while ``clk_core``
+       was low, and the delivery checks of the group still pass.
+     - equivalent at the pins by reasoning, killed by the core unit bench
+   * - 16
+     - The core clock mux takes a constant 1 in place of ``test_clk``, so
+       ``clk_core`` stops high in test mode, while the transmit, receive
+       and SPI clocks still run on ``test_clk``. The chip bench never sets
+       ``test_mode``, and the scan flush bench (scripts/scan_flush_tb.sv)
+       runs only on the stitched netlist, where ``scan_out`` is driven, so
+       neither can see it. The core unit bench now has a ``capture`` group.
+       It sets ``test_mode`` with ``scan_en`` low, moves the far ends to
+       ``test_clk``, and checks that the host's FIS is answered with the
+       core on ``test_clk``. The SRAM clocks stop in test mode, so only the
+       answer is judged, not the forwarded FIS. The bench then leaves test
+       mode through a chip reset and checks that drive 0 takes a FIS.
+       ``make unit-core-mutant16`` builds that bench with the mux input held
+       at 1 (tests/cases/mutant16.sed), and the check fails there with no
+       answer within 2,000 test clock cycles.
+     - killed by the core unit bench
+   * - 19
+     - Old survivor 18. Every reader of the register sees bit 1 inverted,
+       both the compare that makes ``hold_timeout`` and the increment. From
+       the cleared register the mutant reads 2, 1, 0 and 3 over the three
+       increments after the withdrawal, where the RTL reads 0, 1, 2 and 3,
+       so ``hold_timeout`` rises in the same cycle and the grant window
+       keeps its four cycles. The proof gave no verdict within its time, as
+       the 16-bit hold count must first reach 65,535. The mutation, applied
+       by hand to a copy of the RTL of commit bf2ffc4, gave the same answers
+       at the same simulated times as the RTL in run ``data_hold`` with
+       ``+withdraw_offset=14 +withdraw_tries=3``. The respin changed the
+       switch, but not the count, its compare or its increment.
      - equivalent by reasoning, not proved, listed
+   * - 108
+     - Old survivor 105. ``port_b`` only matters with ``step_valid`` or
+       ``compare_valid`` set, which are low in every state where the
+       mutation differs. A miter of the controller and one collar, original
+       against mutant with free SRAM read data, was proved from reset by
+       ``abc pdr`` (330 s). Neither rtl/mbist_controller.sv nor
+       rtl/mbist_collar.sv has changed since that proof, which was not run
+       again.
+     - equivalent, proved on the same sources
+   * - 109
+     - The enable of drive 0's transmit marker entry 2 ignores
+       ``marker_write``, so the entry loads whenever the write pointer
+       points at it. That entry is in use only when the marker FIFO is full
+       with entry 2 at its head, and then the mutant overwrites the head's
+       frame end with the end of the last frame written. The transmit back
+       end then sends several frames as one. No bench run held four frames
+       for one drive behind a drive link that did not answer. The core unit
+       bench now has a ``markers`` group, which holds each port's far end
+       off while five FISes queue for it, once with each of the four entries
+       at the head, and checks that the FIFO was full with that entry at the
+       head and that all 20 FISes arrive intact and in order. ``make
+       unit-core-mutant109`` builds that bench with the mutation on drive 0
+       alone (tests/cases/mutant109.sed), and the check fails there: 6 of
+       20 FISes in order on drive 0, after which the stuck drive port also
+       stops the other ports' rounds.
+     - killed by the core unit bench
+   * - 25, 110
+     - Survivors of the list from commit bf2ffc4, not among this run's
+       survivors. Both are still killed by the core unit bench (``make
+       unit-core-mutant25`` and ``make unit-core-mutant110``, described
+       below).
+     - killed by the core unit bench
+
+The new checks run in ``make unit-core``, whose default group ``all`` now
+runs the ``markers`` and ``capture`` groups after the others. Watches of
+the Gray pointers and of the frame ends skip the cycles in test mode like a
+reset, since every domain then runs on ``test_clk``. Each mutant target
+runs the group that it names (``MUTANT_TEST`` in mk/unit_core.mk), and it
+passes only when the named check fails on the mutated copy.
+
+Survivors of earlier runs
+-------------------------
+
+These two were survivors of the list from commit bf2ffc4, under those
+numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - survivor
+     - finding
+     - state
    * - 25
      - On the far end's R_OK or R_ERR, drive 1's link control commands
        R_RDY for one core cycle and SYNC only in the next (``TX_SYNC`` in
@@ -46,48 +141,47 @@ in control logic. Four survived.
        at most one transmit cycle later, within the bound of 10 transmit
        cycles (Budgets, Link turnaround). The chip bench, which sees only
        the pins, cannot catch it (run ``collision_data`` gave 9 or 10 on
-       the mutant and never 11). The core unit bench now checks on every
-       port that the command goes from SEND straight to SYNC after each
-       answer, and that SYNC is commanded exactly 3 core cycles after R_OK
-       or R_ERR reaches the link control (designed timing, a regression
-       check). ``make unit-core-mutant25`` builds that bench with the
-       mutation on drive 1 alone (tests/cases/mutant25.sed), and both
-       checks fail there: 2 of 2 frames with command 2 (R_RDY) instead of
-       SYNC, and 4 cycles instead of 3.
-     - killed by the core unit bench, survives sign-off's mutants check
-   * - 105
-     - Equivalent (survivor 106 of the earlier list). ``port_b`` only
-       matters with ``step_valid`` or ``compare_valid`` set, which are low
-       in every state where the mutation differs. A miter of the controller
-       and one collar, original against mutant with free SRAM read data,
-       was proved from reset by ``abc pdr`` (330 s).
-     - equivalent, proved
+       the mutant and never 11). The core unit bench checks on every port
+       that the command goes from SEND straight to SYNC after each answer,
+       and that SYNC is commanded exactly 3 core cycles after R_OK or R_ERR
+       reaches the link control (designed timing, a regression check).
+       ``make unit-core-mutant25`` builds that bench with the mutation on
+       drive 1 alone (tests/cases/mutant25.sed), and both checks fail there.
+     - killed by the core unit bench
    * - 110
      - With the mutation, drive 3's reader issues the last read of a frame
        whose end is known without the end tag, and an end-only beat one
        core cycle later closes the frame and pops its descriptor. The frame
        carries the same Dwords. Only frames whose end marker is in before
-       the reader reaches their end show it (every non-data FIS), because a
-       Data FIS read while it still arrives ends on a beat of its own in
-       the RTL too. The chip bench has no check that resolves one core
-       cycle behind the transmit clock crossing. The core unit bench now
-       checks on every port that each non-data FIS leaves the frame engine
-       with its end flag on the beat of its last Dword (designed timing, a
-       regression check, since the specification gives no cycle for it).
-       ``make unit-core-mutant110`` builds that bench with the mutation on
-       drive 3 alone (tests/cases/mutant110.sed), and the check fails
-       there: 1 of 1 non-data FIS ended 1 core cycle after its last Dword.
-     - killed by the core unit bench, survives sign-off's mutants check
+       the reader reaches their end show it (every non-data FIS). The core
+       unit bench checks on every port that each non-data FIS leaves the
+       frame engine with its end flag on the beat of its last Dword
+       (designed timing, a regression check). ``make unit-core-mutant110``
+       builds that bench with the mutation on drive 3 alone
+       (tests/cases/mutant110.sed), and the check fails there.
+     - killed by the core unit bench
 
-The unit bench figures of rows 25 and 110 come from ``make unit-core
-unit-core-mutants`` on the RTL of commit 3aaa7d5, where survivor 110's
-line is rtl/frame_engine.sv:282: the plain bench gave 73 passed and 0
-failed, the mutant 110 bench 43 passed and 1 failed, and the mutant 25
-bench 42 passed and 2 failed. Each mutant target passes only when the
-named check fails on the mutated port, and it was seen to fail with a
-wrong check name and with a wrong count of changed lines.
+The unit bench figures come from ``make unit-core unit-core-mutants
+unit-edges unit-shared`` on the working tree of commit 1131341 (RTL of
+3a0a719), with SIM_THREADS=2. All passed.
 
-New cases in run ``data_hold``:
+===============================  ==================  ==============================================
+target                           group               result
+===============================  ==================  ==============================================
+``unit-core``                    all                 86 passed, 0 failed
+``unit-core-mutant110``          basic               44 passed, 1 failed (frame end check, drive 3)
+``unit-core-mutant25``           basic               43 passed, 2 failed (both SYNC checks, drive 1)
+``unit-core-mutant109``          markers             6 passed, 10 failed (drive 0 first, 6 of 20)
+``unit-core-mutant15``           markers             24 passed, 1 failed (gated clock watch, 5 rises)
+``unit-core-mutant16``           capture             5 passed, 1 failed (no answer in test mode)
+``unit-edges``                                       125 passed, 0 failed
+``unit-shared``                                      100 passed, 0 failed
+===============================  ==================  ==============================================
+
+Every mutant target also checks that its sed script changed the stated
+number of lines (1 for 109, 3 for 15 and 16).
+
+Cases added to run ``data_hold`` for the list from commit bf2ffc4:
 
 - Window overflow. Drive 0 sends F1 to F6 by collisions while a host Data
   FIS waits for it and the host transmit buffer is full. F1 to F5 take the
@@ -135,12 +229,30 @@ The first two were not simulated on the chip's bench.
 Not run
 -------
 
-Survivors 25 and 110 are killed only by the core unit bench (``make
-unit-core-mutants``, run in CI with the unit benches), which sign-off's
-mutants check does not run, and survivor 18 is not proved equivalent. The
-new checks of the window overflow case were not seen to fail on a mutated
-copy of the RTL, and no mutant of that run fell in the window overflow
-logic.
+Survivors 15, 16 and 109 of this run, and 25 and 110 of the earlier list,
+are killed only by the core unit bench (``make unit-core-mutants``, run in
+CI with the unit benches), which sign-off's mutants check does not run, so
+they still survive there. Survivor 15 is not proved equivalent at the pins,
+and neither is survivor 19. The proof of survivor 108 was not run again on
+this RTL. Sign-off's mutants check was not run again with the new unit
+bench checks in place. The new checks of the window overflow case were not
+seen to fail on a mutated copy of the RTL, and no mutant of that run fell
+in the window overflow logic.
+
+Weaknesses of the new checks:
+
+- The ``capture`` group raises ``test_mode`` while every clock runs and
+  leaves it only through a chip reset, without the order of mode changes
+  that the specification gives. It judges the host's answer alone, because
+  the SRAM clocks stop in test mode and the forwarded FIS carries stale
+  buffer data.
+- The gated clock watch is bound only in the core unit bench, so the gates
+  of the shared benches are not watched, and a gate that never opens in a
+  group is not judged there (``basic`` never writes drive 3's marker
+  entry 2, so ``unit-core-mutant15`` runs ``markers``).
+- On mutant 109 the stuck drive 0 port also stops the rounds of the other
+  ports, so the other ports' failures there say nothing of their own
+  markers.
 
 Functional ECO
 --------------
