@@ -28,13 +28,21 @@ gatesyn ref --top "$FLOW_TOP" "${lib_args[@]}" "${box_args[@]}" -G "DESCRIPTOR_D
   -o "$folder/in/ref.v" $FLOW_RTL > "$folder/ref.log" 2>&1 || { tail -20 "$folder/ref.log"; exit 1; }
 
 # The bond pads are metal alone, and the layout netlist leaves them out as
-# cover cells, so the reference drops them too.
+# cover cells, so the reference drops them too. The scan enable is held low
+# in both designs at its pad's output, since the pads are compared as boxes;
+# clock gates take it as their test enable.
 python3 - "$folder/in/ref.v" <<'EOF'
 import re, sys
 text = open(sys.argv[1]).read()
 text, removed = re.subn(r"\n\s*bondpad_\w+\s+\S+\s*\([^;]*\);", "", text)
 if removed != 55:
     sys.exit("removed %d bond pads from the reference, not 55" % removed)
+enable = re.search(r"(u_pad_scan_en\s*\(\s*\.p2c\()\s*([^()]*?)\s*(\))", text)
+if not enable or not enable.group(2):
+    sys.exit("no net on the scan enable pad's output in the reference")
+net = enable.group(2)
+text = text[:enable.start(2)] + text[enable.end(2):]
+text = re.sub(r"\nendmodule", "\n  assign %s = 1'b0;\nendmodule" % (net + " " if net.startswith("\\") else net), text, count=1)
 open(sys.argv[1], "w").write(text)
 EOF
 
