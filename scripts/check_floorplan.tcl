@@ -45,10 +45,18 @@ foreach inst [$block getInsts] {
 }
 set now [expr {100.0 * ($cell_area + $sram_area) / $core_area}]
 set expected [expr {100.0 * ($cell_area * (1.0 + $tree_and_repair_growth) + $sram_area) / $core_area}]
-puts [format "utilization: %.1f%% now, %.1f%% expected after clock tree and repair, target %.0f%% within %.1f points" \
-  $now $expected [expr {100 * $core_utilization}] $utilization_tolerance]
-if {abs($expected - 100 * $core_utilization) > $utilization_tolerance} {
-  fault "utilization $expected% is off the target"
+# The outline is frozen, and a netlist that recovers area sits below 52%.
+# Only the upper bound fails, and the distance below is reported.
+set target [expr {100 * $core_utilization}]
+set side [expr {$expected <= $target ? "below" : "above"}]
+puts [format "utilization: %.1f%% now, %.1f%% expected after clock tree and repair, at most %.0f%%, %.1f points %s %.0f%%" \
+  $now $expected [expr {$target + $utilization_tolerance}] [expr {abs($target - $expected)}] $side $target]
+if {$expected > $target + $utilization_tolerance} {
+  fault [format "utilization %.1f%% is over the bound of %.0f%%" $expected [expr {$target + $utilization_tolerance}]]
+}
+if {abs([um [$core dx]] - $core_width) > $site_width / 2 || abs([um [$core dy]] - $core_height) > $site_width / 2} {
+  fault [format "core %.2f x %.2f um is not the fixed outline of %.2f x %.2f um" \
+    [um [$core dx]] [um [$core dy]] $core_width $core_height]
 }
 if {abs([um [$core dx]] - [um [$core dy]]) > $row_height} {
   fault "core [um [$core dx]] x [um [$core dy]] um is not square"

@@ -7,6 +7,8 @@ set def_file $::env(UTILIZATION_DEF)
 # tree, repair and later fixes add cells. Two points of the 4 mm2 core is
 # 0.08 mm2, about 8% of the cells: room for the tree and repair, but not for
 # a core sized for another design.
+# Only the upper bound fails. A later netlist in the frozen outline that
+# recovers area reads lower, which is reported as the distance below 52%.
 set target_pct    [expr {100.0 * $core_utilization}]
 set tolerance_pct 2.0
 
@@ -65,7 +67,9 @@ puts [format "utilization: core %.2f x %.2f um, %.4f mm2" $width $height [expr {
 puts [format "utilization: %d standard cells, %.4f mm2" $cell_count [expr {$cell_area / 1e6}]]
 puts [format "utilization: %d SRAMs, %.4f mm2" $sram_count [expr {$sram_area / 1e6}]]
 puts [format "utilization: %d fill, decap and tap cells left out, %.4f mm2" $left_out_count [expr {$left_out_area / 1e6}]]
-puts [format "utilization: %.2f%%, target %.0f%% within %.1f points" $utilization $target_pct $tolerance_pct]
+set side [expr {$utilization <= $target_pct ? "below" : "above"}]
+puts [format "utilization: %.2f%%, at most %.1f%%, %.2f points %s the %.0f%% of the frozen outline" \
+  $utilization [expr {$target_pct + $tolerance_pct}] [expr {abs($target_pct - $utilization)}] $side $target_pct]
 
 set faults 0
 if {$cell_count == 0} {
@@ -76,9 +80,9 @@ if {$unplaced > 0} {
   puts "utilization: FAIL, $unplaced standard cells are not placed"
   incr faults
 }
-if {abs($utilization - $target_pct) > $tolerance_pct} {
-  puts [format "utilization: FAIL, %.2f%% is outside %.1f%% to %.1f%%" $utilization \
-    [expr {$target_pct - $tolerance_pct}] [expr {$target_pct + $tolerance_pct}]]
+if {$utilization > $target_pct + $tolerance_pct} {
+  puts [format "utilization: FAIL, %.2f%% is outside the bound of %.1f%%" $utilization \
+    [expr {$target_pct + $tolerance_pct}]]
   incr faults
 }
 
