@@ -82,6 +82,219 @@ foreach mode $timing_modes {
   read_sdc -mode $mode constraints/$mode.sdc
 }
 estimate_parasitics -placement
+
+# Buffer the SRAM clock gates
+# The tree leaves each SRAM's clock gate where its leaf ends, up to 300 um from
+# the macro, and the gate cell alone drove that wire with a slew of 1.2 ns and
+# 0.85 ns of delay. A strong buffer at the gate takes the SRAM clock pin about
+# 0.5 ns earlier, which helps both the hold of its input pins and the setup of
+# its read data.
+set sram_clock_buffer sg13g2_buf_8
+set buffered_nets [dict create]
+foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {![string match *CLK [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq "" || ![string match *lgcp* [get_property [get_property $driver instance] ref_name]]} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $driver]]
+    if {[dict exists $buffered_nets $net]} {
+      continue
+    }
+    set name sram_clock_buffer_[dict size $buffered_nets]
+    set gate [$block findInst [get_full_name [get_property $driver instance]]]
+    insert_buffer -net $net -buffer_cell $sram_clock_buffer -buffer_name $name -net_name ${name}_net \
+      -location [lmap value [$gate getLocation] {expr {$value / 1000.0}}]
+    set_dont_touch [get_cells $name*]
+    dict set buffered_nets $net 1
+  }
+}
+puts "Buffered [dict size $buffered_nets] SRAM clock gates with $sram_clock_buffer"
+estimate_parasitics -placement
+
+# SRAM clock branches
+# The SRAM Liberty gives its clock pins no insertion delay, so the tree
+# balances them with the registers, and the macro's internal clock latency
+# shows up as a hold time of 0.85 to 0.93 ns on every input pin. Move the
+# launching registers late instead: where all the registers that launch into
+# SRAM pins hang below one clock gate, delay that gate's whole branch at its
+# output, as far as the branch's own setup paths to the rest of the chip
+# allow. A branch on a clock root is left to hold repair.
+proc is_buffer_cell {instance} {
+  set cell [get_lib_cells -of_objects $instance]
+  expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}
+}
+
+proc branch_root {clock_pin} {
+  set pin $clock_pin
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {$driver eq "" || ![is_buffer_cell [get_property $driver instance]]} {
+      return $driver
+    }
+    set pin [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+  }
+}
+
+proc branch_sinks {root} {
+  set sinks {}
+  set front [list $root]
+  while {[llength $front]} {
+    set next {}
+    foreach driver $front {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+        set instance [get_property $load instance]
+        if {[is_buffer_cell $instance]} {
+          lappend next [get_pins -of_objects $instance -filter "direction == output"]
+        } else {
+          lappend sinks $instance
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+proc worst_into {delay pins} {
+  set worst 1e30
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay $delay -scenes [get_name $scene] -to $pins -group_path_count 1] {
+      set worst [expr {min($worst, [$path slack] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+# worst slack of the paths that leave (from) or enter (to) a branch
+proc worst_crossing {delay direction cells inside} {
+  set worst 1e30
+  set far [expr {$direction eq "from" ? "endpoint" : "startpoint"}]
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay $delay -scenes [get_name $scene] -$direction $cells \
+                    -group_path_count 50000 -endpoint_path_count 4] {
+      set pin [get_property $path $far]
+      if {![catch {get_full_name [get_property $pin instance]} name] && [dict exists $inside $name]} {
+        continue
+      }
+      set worst [expr {min($worst, [$path slack] * 1e9)}]
+    }
+  }
+  return $worst
+}
+
+# group the SRAM input pins by the branch root of the registers that launch into them
+set register_clocks [all_registers -clock_pins]
+set branch_pins [dict create]
+set branch_launch [dict create]
+foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {[string match *CLK [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      # A register on a clock that the mode stops is reached at its output
+      if {[catch {get_property $start instance} instance] || [get_property $instance ref_name] eq $sram_master} {
+        continue
+      }
+      set clock_pin ""
+      foreach candidate [get_pins -of_objects $instance -filter "direction == input"] {
+        if {[lsearch -exact $register_clocks $candidate] >= 0} {
+          set clock_pin $candidate
+        }
+      }
+      if {$clock_pin eq ""} {
+        continue
+      }
+      set root [branch_root $clock_pin]
+      if {$root eq ""} {
+        continue
+      }
+      set root_name [get_full_name $root]
+      dict lappend branch_pins $root_name [get_full_name $pin]
+      dict set branch_launch $root_name [get_full_name $instance] 1
+    }
+  }
+}
+
+set branch_table [open $results/6_cts_branches.txt w]
+proc slack_text {value} {
+  expr {$value > 1e20 ? "-" : [format %.3f $value]}
+}
+puts $branch_table "Hold is the worst at the branch's SRAM pins, setup the worst of paths that leave the"
+puts $branch_table "branch, entry the worst hold of paths that enter it, each over every scene."
+puts $branch_table [format "%-44s %-8s %6s %6s %5s %9s %9s %9s %9s %9s %9s  %s" branch pins moved launch cells \
+  "hold (ns)" after "setup" after "entry" after note]
+set branch_cell sg13g2_dlygate4sd3_1
+set branch_setup_reserve 0.30
+set branch_count 0
+dict for {root_name pin_names} $branch_pins {
+  set root [get_pins $root_name]
+  set pins [get_pins [lsort -unique $pin_names]]
+  set kinds [lsort -unique [lmap name $pin_names {regsub {\[.*} [lindex [split $name /] end] ""}]]
+  set sinks [branch_sinks $root]
+  set inside [dict create]
+  foreach sink $sinks {
+    dict set inside [get_full_name $sink] 1
+  }
+  set hold_before [worst_into min $pins]
+  set setup_before [worst_crossing max from $sinks $inside]
+  set entry_before [worst_crossing min to $sinks $inside]
+  set entry_after $entry_before
+  set hold_after $hold_before
+  set setup_after $setup_before
+  set added 0
+  set root_cell [get_name [get_lib_cells -of_objects [get_property $root instance]]]
+  if {![string match *lgcp* $root_cell]} {
+    set note "root is $root_cell, left to hold repair"
+  } elseif {$hold_before >= $hold_margin} {
+    set note "meets hold"
+  } else {
+    # Add one delay cell at a time at the gate output and time again
+    set net [get_nets -of_objects $root]
+    set instance [[ord::get_db_block] findInst [get_full_name [get_property $root instance]]]
+    set location [$instance getLocation]
+    set note "limited by setup"
+    while {$hold_after < $hold_margin} {
+      set name branch_delay_${branch_count}_$added
+      insert_buffer -net [get_name $net] -buffer_cell $branch_cell -buffer_name $name \
+        -net_name ${name}_net -location [lmap value $location {expr {$value / 1000.0}}]
+      incr added
+      estimate_parasitics -placement
+      set hold_try [worst_into min $pins]
+      set setup_try [worst_crossing max from $sinks $inside]
+      if {$setup_try < $branch_setup_reserve} {
+        remove_buffers [get_cells $name*]
+        incr added -1
+        estimate_parasitics -placement
+        break
+      }
+      set hold_after $hold_try
+      set setup_after $setup_try
+    }
+    if {$hold_after >= $hold_margin} {
+      set note "meets hold"
+    }
+    if {$added > 0} {
+      set_dont_touch [get_cells branch_delay_${branch_count}_*]
+    }
+    set entry_after [worst_crossing min to $sinks $inside]
+  }
+  set kind [expr {[lsearch -not -glob $kinds *BIST*] < 0 ? "bist" : "function"}]
+  puts $branch_table [format "%-44s %-8s %6d %6d %5d %9s %9s %9s %9s %9s %9s  %s" $root_name $kind \
+    [llength $sinks] [dict size [dict get $branch_launch $root_name]] $added [slack_text $hold_before] \
+    [slack_text $hold_after] [slack_text $setup_before] [slack_text $setup_after] [slack_text $entry_before] \
+    [slack_text $entry_after] $note]
+  incr branch_count
+}
+close $branch_table
+set channel [open $results/6_cts_branches.txt]
+puts [string trimright [read $channel]]
+close $channel
+
 puts "Timing before repair"
 timing_summary $results/6_cts_before.txt
 

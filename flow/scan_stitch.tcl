@@ -214,6 +214,14 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set domain($name) $clock_roots($root)
+  set gate($name) ""
+  foreach entry [lindex [trace_clock $clock_pin func] 2] {
+    set driver [driver_of [lindex $entry 0]]
+    if {$driver ne "" && [cell_kind [[[$driver getInst] getMaster] getName]] eq "gate"} {
+      set gate($name) [[$driver getInst] getName]
+      break
+    }
+  }
   set falling($name) [expr {$inversions % 2}]
   set where($name) [center $inst]
 
@@ -224,6 +232,32 @@ foreach inst [$block getInsts] {
     lappend clock_nets($name) [list $net [expr {($inversions - $passed) % 2}]]
   }
   lappend flops $name
+}
+
+# A clock gate with this many scan flops or more behind it gets a part of the
+# chains of its own, behind its root's domain, with lock-up latches where the
+# chains enter and leave it. The clock tree stage delays such a branch as a
+# whole (the BIST sequencer and collars in front of the SRAMs), and a lock-up
+# latch covers that delay in shift where a hold cell chain would be needed on
+# every hop between the branch and its neighbours.
+set own_branch_flops 500
+foreach name $flops {
+  if {$gate($name) ne ""} {
+    lappend gate_flops($gate($name)) $name
+  }
+}
+foreach name [array names gate_flops] {
+  if {[llength $gate_flops($name)] < $own_branch_flops} {
+    continue
+  }
+  set root_domain $domain([lindex $gate_flops($name) 0])
+  set branch_domain $root_domain/$name
+  foreach flop $gate_flops($name) {
+    set domain($flop) $branch_domain
+  }
+  set position [lsearch -exact $domain_order $root_domain]
+  set domain_order [linsert $domain_order [expr {$position + 1}] $branch_domain]
+  puts "Scan flops behind $name: [llength $gate_flops($name)], stitched as $branch_domain"
 }
 
 # Keep the stages of each synchronizer together, first to last, so that every
