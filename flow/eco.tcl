@@ -36,6 +36,56 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators > $results/7_eco_limits_before.txt
 
+# Delay the clock of SRAM read registers that miss setup
+# Where the tree left an SRAM's clock gate at the end of a long leaf, the SRAM
+# clock pin still arrives up to 0.4 ns after the registers that take its read
+# data, and no data path repair can win that back. Each such register moves
+# onto a leaf of its own behind a delay cell sized to its miss, if its own
+# paths keep 1 ns of setup slack. Hold into it is repaired below.
+set skew_cells {0.20 sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd2_1 0.60 sg13g2_dlygate4sd3_1}
+set skewed [dict create]
+foreach scene [get_scenes] {
+  foreach path [find_timing_paths -path_delay max -scenes [get_name $scene] -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $setup_margin] {
+    set start [get_property $path startpoint]
+    if {[catch {get_property $start instance} source] || [get_property $source ref_name] ne $sram_master} {
+      continue
+    }
+    set register [get_property [get_property $path endpoint] instance]
+    set name [get_full_name $register]
+    set miss [expr {$setup_margin - [$path slack] * 1e9}]
+    if {[dict exists $skewed $name] || $miss > [lindex $skew_cells end-1]} {
+      continue
+    }
+    set room 1e30
+    foreach other [get_scenes] {
+      foreach out [find_timing_paths -path_delay max -scenes [get_name $other] -from $register -group_path_count 1] {
+        set room [expr {min($room, [$out slack] * 1e9)}]
+      }
+    }
+    if {$room < 1.0} {
+      puts "ECO: $name misses setup by [format %.3f $miss] ns from $source, but keeps only [format %.3f $room] ns"
+      continue
+    }
+    foreach {limit cell} $skew_cells {
+      if {$miss <= $limit} {
+        break
+      }
+    }
+    # The SRAM capture registers are dont_touch, which also guards their clock
+    # pin, so the mark is lifted for the insertion alone.
+    set clock_pin [get_pins -of_objects $register -filter "lib_pin_name == CLK"]
+    set label eco_skew_[dict size $skewed]
+    unset_dont_touch $register
+    insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins $clock_pin \
+      -buffer_name $label -net_name ${label}_net
+    set_dont_touch $register
+    dict set skewed $name $cell
+    puts "ECO: $name misses setup by [format %.3f $miss] ns from [get_full_name $source], clocked behind $cell"
+  }
+}
+puts "ECO: [dict size $skewed] SRAM read registers clocked later"
+
 # note each cell and the pins of each net
 set cells [dict create]
 foreach inst [$block getInsts] {
