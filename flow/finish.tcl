@@ -171,6 +171,17 @@ foreach net [$block getNets] {
 }
 puts "Nets with paths moved apart at junctions of five or more pieces: $separated"
 
+# Rename each net that shares its name with an instance, such as the tie net
+# of a spare group. A Verilog reader in sign-off refuses such a netlist.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "Nets renamed apart from an instance of the same name: $renamed"
+
 write_db $results/8_finish.odb
 write_def $results/8_finish.def
 
