@@ -132,8 +132,9 @@ reason = "buffer and marker FIFO pointers in Gray code, one synchronizer a bit"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*rx_mark", "*tx_mark"]
-reason = "frame marker FIFO entries, held in the writer's registers and read only once the synchronized write pointer shows them"
+from = ["u_core.g_port[*].u_port.u_frame_engine.g_tx_mark_entry[*].entry",
+        "u_core.g_port[*].u_port.u_rx_front_end.g_mark_entry[*].entry"]
+reason = "frame marker FIFO entries, held in the writer's registers and read only once the synchronized write pointer shows them; each entry is a register bank behind its own clock gate, so the registers are named by the entry, not by the FIFO's port"
 
 [[crossing]]
 scheme = "synchroniser"
