@@ -993,12 +993,32 @@ the same cause behind the port clocks.
 
 The respin therefore stops every SRAM clock pin in shift mode behind a
 ``clock_gate``, so that no SRAM pin is checked in shift mode without an
-exception. The BIST clock pins run only in bist mode. The tree builds
-each SRAM clock pin's branch ahead of the registers that drive it, by the
-macro's clock latency from its Liberty, and each BIST collar is placed by
-its SRAM. Register banks that load under one enable are clocked through a
-``clock_gate`` whose test enable is ``scan_en``, so that the chains still
-shift. The gated share of flops is reported on the synthesized netlist.
+exception. The BIST clock pins run only in bist mode. Register banks that
+load under one enable are clocked through a ``clock_gate`` whose test
+enable is ``scan_en``, so that the chains still shift. The gated share of
+flops is reported on the synthesized netlist.
+
+The SRAM Liberty gives its clock pins no insertion delay, so the tree
+builder balances them with the registers. The clock tree stage then
+changes two things before repair. Each clock gate that drives an SRAM
+clock pin gets a strong buffer at its output, because the gate cell alone
+drove up to 300 um of wire to the macro, 0.85 ns late with a slew of
+1.2 ns. The BIST branch, the output of ``u_bist_clock_gate`` that clocks
+the sequencer and the ten collars, is delayed as a whole by delay cells at
+the gate, added one at a time until the worst BIST pin meets hold with the
+0.10 ns margin, and never past the point where a path leaving the branch
+keeps less than 0.30 ns of setup slack. The stage writes the groups and
+their slacks to ``6_cts_branches.txt``. The collars' read data and the
+sequencer's paths stay inside the branch, so only the paths into it lose
+hold slack: ``scan_en`` at the scan enable pins, the core reset at the
+collars, and the scan chains, which enter the branch once each because
+they take it as a domain of its own with a lock-up latch at either end.
+The registers that launch into the SRAM data pins hang on the port clock
+roots together with the rest of the port, so their hold is left to
+repair. The bound does not yet cover the window of the core reset into the
+branch, which then misses recovery in bist mode (Respin layout flow
+record, What fails and why), so the branch delay is not yet fit for a
+release layout.
 
 Floorplan
 ~~~~~~~~~
@@ -1006,14 +1026,19 @@ Floorplan
 The outline, pad ring, macro places and bands stay as in section
 Floorplan and power. Release 1.1 packed the logic in the middle and east
 of the core at a placement density of 0.60, while the north-west and
-south-west quarters stayed empty. The respin sets the density and any
-regions from the data flow, from the placement picture, the congestion
-map and the IR map, so that the host band and the switch are not packed.
-Spare cells, a mix of gates and flops of about 1% of the standard cell
-area, are spread evenly over the standard-cell rows with their inputs
-tied and outputs open, outside the scan chains. Their names start with
-``spare_``, so that a script finds them. Utilization reads lower than
-release 1.1's by what is recovered, since the outline is fixed.
+south-west quarters stayed empty. The respin places at a density of 0.45,
+just above the mean fill of the rows beside the SRAM bands, and holds
+each BIST collar in a region of the logic channel in front of the SRAM
+that it drives. Spare cells, a mix of gates and flops of about 1% of the
+standard cell area, are spread evenly over the standard-cell rows with
+their inputs tied and outputs open, outside the scan chains. Their names
+start with ``spare_``, so that a script finds them.
+
+Utilization reads lower than release 1.1's by what is recovered, since
+the outline is fixed. The floorplan check and the utilization check
+therefore fail only above their bounds (55% expected after the tree and
+repair, 54% routed) or on a core that is not the frozen outline, and they
+report how far below 52% the layout is.
 
 Power
 ~~~~~

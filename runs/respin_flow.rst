@@ -1,0 +1,226 @@
+Respin layout flow
+==================
+
+This record follows the respin's netlist (33,263 synthesized cells, SRAM
+clocks gated in test mode, 89 register bank gates) through the layout flow
+with the changes below. Every figure comes from the build folder
+``/var/cache/vouzela-pm/flow2_build`` (linked as ``build/``), run with
+``make <stage> FLOW_THREADS=4`` on the commits named. Hold cells are the
+instances named ``hold<N>``, counted by ``scripts/hold_cells.py`` and classed
+by ``scripts/hold_endpoints.py``, which follows each one through buffers to
+the pins that it feeds. Areas are the cells' LEF areas.
+
+What the flow does now
+----------------------
+
+SRAM clock gate buffers
+   After the tree is built, the clock tree stage (``flow/cts.tcl``) puts a
+   ``sg13g2_buf_8`` at the output of every clock gate that drives an SRAM
+   clock pin (19 of them). The tree builder leaves such a gate at the end of
+   a leaf, up to 300 um from the macro, and the gate cell alone drove the
+   wire 0.85 ns late with a 1.2 ns slew. On the repaired tree stage of a
+   trial without these buffers, a ``sg13g2_buf_4`` at that gate took the
+   read path of port 3's receive buffer from -0.88 to -0.31 ns at the slow
+   corner.
+
+BIST branch delay
+   The stage groups the SRAM input pins by the clock branch of the
+   registers that launch into them. Where that branch hangs below one clock
+   gate, it adds ``sg13g2_dlygate4sd3_1`` cells at the gate output one at a
+   time and times again, until the worst pin of the group meets hold with
+   the 0.10 ns margin, and stops before a path leaving the branch keeps less
+   than 0.30 ns of setup slack. Only the BIST branch qualifies: the
+   registers that launch into the SRAM data pins hang on the port clock
+   roots (mux outputs) with the rest of the port, and are left to repair.
+   The table is written to ``6_cts_branches.txt``:
+
+   ============================  =====  ======  =====  ==========  ==========  ==========
+   branch                        sinks  launch  cells  BIST hold   setup out   hold in
+                                                       (ns)        (ns)        (ns)
+   ============================  =====  ======  =====  ==========  ==========  ==========
+   u_bist_clock_gate, before     1645   861     0      -1.366      +3.926      -3.054
+   u_bist_clock_gate, after      1645   861     3      +0.134      +2.149      -4.831
+   ============================  =====  ======  =====  ==========  ==========  ==========
+
+   Hold is the worst over the six scenes at the branch's SRAM pins, setup
+   out the worst of the paths that leave the branch, hold in the worst of
+   the paths that enter it, before repair. The three cells add 1.69 ns at
+   the slow corner (``7_route_paths.txt``).
+
+Scan chains by branch
+   ``flow/scan_stitch.tcl`` stitches a clock gate with 500 or more scan
+   flops behind it as a domain of its own, behind its root's domain, so
+   that the chains enter and leave the delayed BIST branch once each, with
+   a lock-up latch. Before, the chains ran through the collars by location
+   and every hop into a collar would have needed the branch's delay in
+   hold cells. Chain wire grew from 267.6 to 281.3 mm.
+
+Read registers clocked later at the ECO
+   ``flow/eco.tcl`` moves each SRAM read register that still misses setup
+   onto a leaf of its own behind a delay cell sized to its miss, where its
+   own paths keep 1 ns. Three registers of port 3's receive buffer took one
+   (misses of 0.24 to 0.38 ns on the extracted routing).
+
+Utilization checks
+   ``scripts/check_floorplan.tcl`` and ``scripts/utilization.tcl`` hold the
+   frozen outline and fail only above 55% (expected after tree and repair)
+   and 54% (routed). Both report the distance below 52%, since the respin
+   recovers area in the same outline. Their bad cases still fail.
+
+Results
+-------
+
+==================================  ===============  ===============  ===============
+figure                              before           tree stage       route
+==================================  ===============  ===============  ===============
+hold cells                          3,264            1,071            1,314
+hold cell area (um2)                52,721           16,148           19,160
+on SRAM BIST pins                   1,562            0                0
+on SRAM data pins                   843              423              490
+on PHY pins                         303              295              329
+on scan enable and resets           6 and -          13 and 29        13 and 41
+worst setup, func slow (ns)         -0.039           -0.402           -0.379
+worst setup, bist slow (ns)         -0.503           -0.402           -1.422
+==================================  ===============  ===============  ===============
+
+The column before is the tree stage of commit ``7bf817e``, the same
+netlist and placement settings without these changes. Its route was not
+run, its resets were not yet a class of their own, and its hold cell area
+is summed from its counts by cell and the LEF areas. The tree stage and
+route columns come from commit ``b2d3709``. Release 1.1 carried 4,402 hold
+cells (55,013 um2) after its routed ECO. Route figures are read on the
+extracted routing (``7_route_timing.txt``).
+
+The routed ECO (``make eco``) and the finish stage (``make
+build/flow/8_finish.odb``, no GDS) then gave:
+
+==================================  =======================================
+figure                              finished layout (``8_finish``)
+==================================  =======================================
+hold cells                          2,278 (27,368 um2), of which 964 from
+                                    the ECO's hold repair
+on SRAM BIST / data pins            44 / 541
+on PHY pins / PHY outputs           354 / 334
+on scan hops / register paths       424 / 412
+standard cells                      49,448, 987,732 um2 (spares 8,637 um2,
+                                    0.87%, 40 groups; 169, 130, 169
+                                    and 52 cells in the south-west,
+                                    south-east, north-west and north-east
+                                    quarters, ``make check-spares
+                                    SPARES_DEF=build/flow/8_finish.def``)
+utilization                         49.34%, 2.66 points below 52%
+wire length                         6.31 m (detailed route 6.24 m before
+                                    the ECO)
+router DRC                          0 after route and after the ECO
+ECO timing on extracted wires       setup -3.438 ns, hold +0.062 ns
+==================================  =======================================
+
+Sign-off on this layout (``signoff run signoff/sata_pm.toml --only
+slack,clocks,electrical,constrained,crossings,structure,placement --out
+build/signoff_timing``) failed:
+
+=================  ===========================================================
+check              result
+=================  ===========================================================
+slack              setup func slow -0.176 ns (``tx_wr_addr`` into port 3's
+                   transmit SRAM), recovery bist slow -4.210 ns (core reset
+                   into 145 collar registers), setup bist slow -0.326 ns
+                   (collar compare into ``fail``), hold bist slow -0.0004 ns
+                   (a BIST data pin); 53 of 57 items pass
+electrical         slew and load over their limits in every mode, worst on
+                   SRAM data inputs (1.08 ns against 0.595 ns) and on a slew
+                   buffer and a hold cell driving 456 fF
+placement          passed
+crossings,         could not run: the netlist held a net and a cell both named
+structure          ``spare_tie_0``, which the Verilog reader refuses
+clocks             port skew over its bound in shift (collar clock pins 2.27 ns
+                   after the mean of the ``clk_test`` registers at the slow
+                   corner, limit 1.2 ns, 1,631 registers over) and in bist
+                   (1.24 ns, limit 0.5 ns), and clock slew over 150 ps at the
+                   typical corner (781 ps at a read data register of port
+                   2's transmit buffer, 185 pins in func)
+constrained        passed
+=================  ===========================================================
+
+The port skew miss is the BIST branch delay itself. Sign-off bounds the
+clock arrival of every register that a port reaches (``scan_en`` reaches
+all scan flops) to 1.2 ns about the mean in shift, so a branch delay of
+1.7 ns cannot pass it. The flow's bound must take this limit too. Without
+the delay the collar pins would stand about 0.58 ns after the mean (2.27
+less 1.69 ns), which leaves about 0.6 ns for the branch against the 1.47
+ns that the worst BIST pin needs before repair.
+
+What fails and why
+------------------
+
+The BIST branch delay moves the collars' clock 1.7 ns late at the slow
+corner, and the core reset that enters the branch must then meet removal
+1.7 ns later. The tree stage's hold repair put four delay cells (2.5 ns) on
+the reset's trunk to the collars, and the reset net reaches its 1,600
+collar registers through a long chain of slew buffers (6 to 7 ns at the
+slow corner), so recovery missed by 1.4 ns after routing and by 4.2 ns
+after the ECO's slew repair had rebuilt that net. The branch's bound
+looked only at the setup of paths leaving the branch. It must also keep
+the window of every path that enters it (its setup slack plus its hold
+slack, less the delay and both margins), and the reset into the branch
+needs a tree of its own. Neither was done in the time of this run.
+
+The setup miss into port 3's transmit SRAM and the slew misses on SRAM
+data inputs sit on the long nets from the frame engine and the receive
+front end to the SRAM pins across the spread placement. The ECO's 964 hold
+cells (314 ``buf_1`` on scan hops, 249 on register paths) followed its
+slew repair and a setup repair that was taken back.
+
+Crossings and structure were run again after the finish stage renamed
+those nets (``--out build/signoff_crossings``). Structure passed 7 of 7.
+Crossings failed 3 of 20: 36,500 crossings in func and 23,600 in bist from
+the marker FIFO entries were unlisted, because the clock gating moved those
+registers into ``g_tx_mark_entry[*].entry`` and ``g_mark_entry[*].entry``
+and the qualified crossing still named ``*rx_mark`` and ``*tx_mark``. With
+the entry renamed in the sign-off configuration, crossings passed 20 of 20
+(``--out build/signoff_crossings2``). Spares and the new clock gates gave
+no other finding in crossings, structure or constrained.
+
+This layout is not for sign-off. The tree-stage and route-stage hold
+figures above stand as measured, and the commits hold the flow as it ran.
+
+Placement density
+-----------------
+
+Density stays at 0.45 and no second setting was run. The placement picture
+(``runs/respin_place.png``, below) still shows the north-west corner above
+the host SRAMs empty but for spare groups, and the middle and east evenly
+filled. The global router's worst spots are not there but in the channels
+in front of the east SRAMs (x = 1,656 to 1,677 um), where the collars' read
+words and the buffers' read data of both ports cross (45 tracks wanted
+against 25), and at the east PHY pins. The first route overflowed 31,006
+tracks of the adjusted capacity on 12,189 gcell edges (all with free tracks
+left), the total wire was 6.80 m, and detailed routing ended with no
+violation. A region for the control registers, SPI target and BIST
+sequencer in the empty north-west corner, as the specification places them,
+and a looser collar region are the settings to try next.
+
+The picture is ``build/flow/place.png`` (1434 pixels square, 1.27 MB, from
+``make place``) averaged over 2 by 2 pixels by ``scripts/downscale_png.py``
+with KLayout's pixel buffer.
+
+.. image:: respin_place.png
+
+Tried and dropped
+-----------------
+
+The branch delay with the chains stitched by location (first trial) left
+551 and 1,198 failing hold endpoints in shift at the slow and fast corners
+before repair, against 147 and 476 without it. Stitching the branch as its
+own domain did not lower that count: the endpoints are the collars' scan
+enable pins behind ``scan_en`` (332 and 565) and the hops from the read
+data registers, which the repair then fixed with 13 cells on ``scan_en`` and
+54 on chain hops. The branch delay alone, without the gate buffers, gave
+1,385 hold cells at the tree stage and -0.883 ns on the SRAM read path.
+
+Not run
+-------
+
+No GDS, DRC or LVS was run. ``make respin-measure`` was not run, since
+this build has no sign-off power report. No second or third
+placement density was tried (section Placement density).
