@@ -228,6 +228,10 @@ puts $branch_table "Hold is the worst at the branch's SRAM pins, setup the worst
 puts $branch_table "branch, entry the worst hold of paths that enter it, each over every scene."
 puts $branch_table [format "%-44s %-8s %6s %6s %5s %9s %9s %9s %9s %9s %9s  %s" branch pins moved launch cells \
   "hold (ns)" after "setup" after "entry" after note]
+# The BIST branch delay misses sign-off's port skew bound and the core reset's
+# recovery into the collars (Respin layout flow record), so set this to 0 for
+# a release layout.
+set sram_branch_delay 1
 set branch_cell sg13g2_dlygate4sd3_1
 set branch_setup_reserve 0.30
 set branch_count 0
@@ -250,6 +254,8 @@ dict for {root_name pin_names} $branch_pins {
   set root_cell [get_name [get_lib_cells -of_objects [get_property $root instance]]]
   if {![string match *lgcp* $root_cell]} {
     set note "root is $root_cell, left to hold repair"
+  } elseif {!$sram_branch_delay} {
+    set note "branch delay off"
   } elseif {$hold_before >= $hold_margin} {
     set note "meets hold"
   } else {

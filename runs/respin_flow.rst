@@ -209,14 +209,17 @@ with KLayout's pixel buffer.
 Tried and dropped
 -----------------
 
-The branch delay with the chains stitched by location (first trial) left
-551 and 1,198 failing hold endpoints in shift at the slow and fast corners
-before repair, against 147 and 476 without it. Stitching the branch as its
-own domain did not lower that count: the endpoints are the collars' scan
-enable pins behind ``scan_en`` (332 and 565) and the hops from the read
-data registers, which the repair then fixed with 13 cells on ``scan_en`` and
-54 on chain hops. The branch delay alone, without the gate buffers, gave
-1,385 hold cells at the tree stage and -0.883 ns on the SRAM read path.
+The branch delay with the chains stitched by location (first trial, its
+repair stopped) left 589 and 1,116 failing hold endpoints in shift at the
+slow and fast corners before repair, against 147 and 476 without it.
+Stitching the branch as its own domain gave 551 and 1,198, so most of them
+are not chain hops. On the first trial's tree they were the collars' scan
+enable pins behind ``scan_en`` (332 and 565) and hops from the read data
+registers into the collars (156). The repair then spent 13 cells on
+``scan_en`` and 54 on chain hops. The branch delay with the new stitching
+but without the gate buffers gave 1,385 hold cells at the tree stage and
+-0.883 ns on the SRAM read path, and its route was stopped for the gate
+buffers.
 
 Not run
 -------
