@@ -17,8 +17,8 @@ SRAM clock gate buffers
    After the tree is built, the clock tree stage (``flow/cts.tcl``) puts a
    ``sg13g2_buf_8`` at the output of every clock gate that drives an SRAM
    clock pin (19 of them). The tree builder leaves such a gate at the end of
-   a leaf, up to 300 um from the macro, and the gate cell alone drove the
-   wire 0.85 ns late with a 1.2 ns slew. On the repaired tree stage of a
+   a leaf (295 um from the macro's origin for port 3's receive buffer), and
+   the gate cell alone drove that wire 0.85 ns late with a 1.2 ns slew. On the repaired tree stage of a
    trial without these buffers, a ``sg13g2_buf_4`` at that gate took the
    read path of port 3's receive buffer from -0.88 to -0.31 ns at the slow
    corner.
@@ -51,9 +51,8 @@ Scan chains by branch
    ``flow/scan_stitch.tcl`` stitches a clock gate with 500 or more scan
    flops behind it as a domain of its own, behind its root's domain, so
    that the chains enter and leave the delayed BIST branch once each, with
-   a lock-up latch. Before, the chains ran through the collars by location
-   and every hop into a collar would have needed the branch's delay in
-   hold cells. Chain wire grew from 267.6 to 281.3 mm.
+   a lock-up latch, instead of at every hop between a collar register and
+   its neighbours by location. Chain wire grew from 267.6 to 281.3 mm.
 
 Read registers clocked later at the ECO
    ``flow/eco.tcl`` moves each SRAM read register that still misses setup
@@ -224,6 +223,12 @@ buffers.
 Not run
 -------
 
-No GDS, DRC or LVS was run. ``make respin-measure`` was not run, since
+``make equivalence-routed`` did not pass: the equivalence checker ended
+inconclusive (exit 2, no proof) after 13 minutes. It found no trace in
+which the designs part, but 178 compared points at the inputs of the
+marker entries' clock gates (``g_mark_entry[*].u_clock_gate``) stayed
+unproven, with 323 registers left without a partner, among them the eight
+lock-up latches of the chains. Whether the placed netlist shows the same
+was not known when this record was written. No GDS, DRC or LVS was run. ``make respin-measure`` was not run, since
 this build has no sign-off power report. No second or third
 placement density was tried (section Placement density).
