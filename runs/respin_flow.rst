@@ -228,7 +228,9 @@ inconclusive (exit 2, no proof) after 13 minutes. It found no trace in
 which the designs part, but 178 compared points at the inputs of the
 marker entries' clock gates (``g_mark_entry[*].u_clock_gate``) stayed
 unproven, with 323 registers left without a partner, among them the eight
-lock-up latches of the chains. Whether the placed netlist shows the same
-was not known when this record was written. No GDS, DRC or LVS was run. ``make respin-measure`` was not run, since
+lock-up latches of the chains. ``make equivalence`` on the placed netlist
+(before the tree, with this stitching) ended the same way, with the same
+323 registers without a partner, so the tree, ECO and finish changes are
+not its cause. The placed netlist of commit ``7bf817e`` was not checked. No GDS, DRC or LVS was run. ``make respin-measure`` was not run, since
 this build has no sign-off power report. No second or third
 placement density was tried (section Placement density).
