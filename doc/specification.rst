@@ -47,19 +47,30 @@ Each of the five ports has two edge units, a frame engine and a link state
 machine. The switch, the control registers, the SPI target and the memory
 BIST are shared.
 
-=======================  ====================  ==========  ==========================================
-unit                     clock                 instances   function
-=======================  ====================  ==========  ==========================================
-``rx_front_end``         port's ``clk_rx_*``   5           decode, descramble, CRC check, buffer write
-``tx_back_end``          ``clk_tx``            5           buffer read, scramble, primitives, ALIGN
-``frame_engine``         ``clk_core``          5           descriptors, port field, CRC regeneration
-``link_control``         ``clk_core``          5           link state machine of the port
-``pm_switch``            ``clk_core``          1           routing and host-link arbitration
-``control_registers``    ``clk_core``          1           GSCR, PSCR, pins, BIST status
-``spi_target``           ``clk_spi``           1           SPI mode 0 target
-``mbist_controller``     ``clk_core``, gated   1           March C- sequencer
-``mbist_collar``         ``clk_core``, gated   10          BIST pins and compare, one an SRAM
-=======================  ====================  ==========  ==========================================
+=======================  ====================  ==========  =======  ==========================================
+unit                     clock                 instances   cells    function
+=======================  ====================  ==========  =======  ==========================================
+``rx_front_end``         port's ``clk_rx_*``   5           1,315    decode, descramble, CRC check, buffer write
+``tx_back_end``          ``clk_tx``            5           1,771    buffer read, scramble, primitives, ALIGN
+``frame_engine``         ``clk_core``          5           2,325    descriptors, port field, CRC regeneration
+``link_control``         ``clk_core``          5           266      link state machine of the port
+``pm_switch``            ``clk_core``          1           1,515    routing and host-link arbitration
+``control_registers``    ``clk_core``          1           1,368    GSCR, PSCR, pins, BIST status
+``spi_target``           ``clk_spi``           1           503      SPI mode 0 target
+``mbist_controller``     ``clk_core``, gated   1           157      March C- sequencer
+``mbist_collar``         ``clk_core``, gated   10          267      BIST pins and compare, one an SRAM
+=======================  ====================  ==========  =======  ==========================================
+
+The cells column gives one instance, synchronizers included, from ``make
+unit-cells`` on commit f7f258c, which synthesizes the chip once more with
+every module kept and optimised across its borders. That count is about 1%
+above the flat synthesis (35,995 against 35,576 cells), and logic near a
+border may land in either unit. A port (its four units, its two buffer
+wrappers and ``pm_port``) comes to about 5,870 cells against the plan's
+5,500. The shared logic (switch, registers, SPI target, BIST, ``pm_core``
+and the top level) comes to about 6,650 against 4,500, of which the ten BIST
+collars take 2,670. The Cells by unit record gives the figures before
+and after the respin's reductions.
 
 Receive front end
 ~~~~~~~~~~~~~~~~~
@@ -69,9 +80,10 @@ recovered clock and decodes primitives in the next stage. It drops ALIGN
 wherever it stands and expands CONT, taking the primitive before CONT as
 repeated until the next primitive other than ALIGN and dropping the junk
 Dwords after CONT. Between SOF and EOF it descrambles each Dword, writes it
-into the receive buffer and runs the CRC-32 over every Dword but the last,
-which is the received CRC. At EOF it pushes a marker (end pointer, CRC
-result, bad flag) into a four-entry marker FIFO.
+into the receive buffer and runs the CRC-32 over every Dword, the received
+CRC included. The CRC passes when the remainder is zero, which is exactly
+when the CRC of the Dwords before the last equals the last. At EOF it pushes
+a marker (end pointer, CRC result, bad flag) into a four-entry marker FIFO.
 
 A frame is marked bad when it is cut by SYNC or DMAT, when it holds no FIS
 Dword, when it overruns the buffer, or when a non-data FIS runs past 7
@@ -550,8 +562,8 @@ of the ``clk_tx`` tree. The receive clocks are defined in shift mode too,
 because the PHYs keep sending into the receive registers while those run on
 ``clk_test``.
 
-Clock muxes and gate
-~~~~~~~~~~~~~~~~~~~~
+Clock muxes and gates
+~~~~~~~~~~~~~~~~~~~~~
 
 Each clock that reaches registers passes a ``clock_mux`` that selects
 ``test_clk`` while ``test_mode`` is high (``u_clk_core_mux``,
@@ -560,8 +572,47 @@ SRAM clock pins that are not on ``clk_core`` (the receive buffer's write
 port and the transmit buffer's read port) pass a second ``clock_mux``
 inside ``fis_buffer`` that selects ``clk_core`` while ``bist_mode`` is high,
 because the SRAM's Liberty times ``DOUT`` only from the functional clock pin.
-The BIST logic runs on ``clk_core`` through the clock gate
-``u_bist_clock_gate``, enabled by ``bist_mode`` and by ``test_mode``.
+
+Every clock gate is a ``clock_gate``, which holds the kit's integrated clock
+gate ``sg13g2_slgcp_1``. The wrapper drives the cell's ``GATE`` pin with the
+enable or the test enable, and its ``SCE`` pin with the test enable. The
+cell opens on either pin alone, but OpenSTA stops the clock on a constant
+low ``GATE`` whatever ``SCE`` holds, so a gate opened only by ``SCE`` would
+look stopped to timing while it runs.
+
+==================================  ==========  ==============================  ===============  ==========================
+gate                                clock       open while                      test enable      what it clocks
+==================================  ==========  ==============================  ===============  ==========================
+``u_bist_clock_gate``               clk_core    ``bist_mode`` high              ``test_mode``    BIST sequencer and collars
+``fis_buffer`` ``u_clk_a_gate``,    port clock  ``test_mode`` low               tied low         SRAM ``A_CLK``, ``B_CLK``
+``u_clk_b_gate``                    after mux
+``fis_buffer`` ``u_clk_bist_gate``  clk_core    ``bist_mode`` high and          tied low         SRAM ``A_BIST_CLK``,
+                                                ``test_mode`` low                                ``B_BIST_CLK``
+``tx_back_end`` ``g_queue_entry``   clk_tx      the entry takes a fetched       ``scan_en``      one queue entry, 32 bits
+                                                Dword
+``rx_front_end`` ``g_mark_entry``   clk_rx      the marker is pushed            ``scan_en``      one marker entry, 11 bits
+``frame_engine`` ``g_desc_entry``   clk_core    the descriptor is written       ``scan_en``      one descriptor, 16 bits
+``frame_engine``                    clk_core    the marker is written           ``scan_en``      one marker entry, 10 bits
+``g_tx_mark_entry``
+``frame_engine``                    clk_core    ``in_valid``                    ``scan_en``      the input Dword, 32 bits
+``u_input_clock_gate``
+==================================  ==========  ==============================  ===============  ==========================
+
+The SRAM clocks stop while ``test_mode`` is high, so the SRAMs keep their
+contents through scan and no SRAM pin is timed in shift mode. The BIST clock
+pins run only in bist mode, because the macro takes them only while
+``BIST_EN`` is high. The read data registers behind each SRAM stay on the
+ungated port clock, so they shift with their chain.
+
+A register bank behind a gate loads on every edge that reaches it, and keeps
+its asynchronous reset. No gated bank takes the synchronous port reset.
+Each is read only under a valid flag or pointer that the port reset clears,
+so a gate's enable is the one condition under which its bank changes.
+``scan_en`` opens these gates so that the chains shift, and in capture they
+follow the enable. Synchronizers and reset synchronizers are never gated.
+The descriptor gates' enable is low under ``port_reset``, which is held in
+bist mode, so their registers are timed only in func and shift. ``make gated-share`` gives the share of flops behind a gate
+in the synthesized netlist.
 
 Modes
 ~~~~~
@@ -723,7 +774,17 @@ changes clock domain. The stages of each synchronizer follow one another in
 one chain, so that every stage but the last shifts into its own next stage
 alone, and no chain ends inside a synchronizer. In shift mode ``test_mode`` is high, the clock muxes select ``clk_test``, the
 reset synchronizers and the SPI target's ``spi_cs_n`` reset are held
-inactive, and the chains shift at 25 MHz while ``scan_en`` is high.
+inactive, the SRAM clocks are stopped, and the chains shift at 25 MHz while
+``scan_en`` is high, which also opens every register bank's clock gate.
+
+``test_mode`` may change only while ``rst_n`` is low, ``test_clk`` is
+stopped low and ``bist_mode`` is low. The SRAM clock gates and the clock
+muxes then switch while the SRAM enables come from registers that leave
+shift holding scan data, so the tester holds ``rst_n`` low for at least 16
+``clk_core`` cycles after ``test_mode`` falls, which clears the enable
+registers before normal operation. The SRAM contents are not kept through
+scan: a clock edge at the switch may write a word, so the chip treats the
+buffers as empty after reset.
 ``scan_out`` is tied low in the RTL until the chains are stitched.
 
 Memory BIST
@@ -732,14 +793,14 @@ Memory BIST
 ``bist_mode`` may change only while ``rst_n`` is low. While it is high,
 all ports are held in a port link reset and the functional memory enables
 are forced low inside ``fis_buffer``. The SRAM clock muxes therefore switch
-under idle memories. The sequencer starts when the core leaves reset and
+under idle memories. The SRAMs' BIST clock pins get ``clk_core`` through
+their buffer's BIST clock gate only in this mode. The sequencer starts when the core leaves reset and
 sets the done bit about 5,130 core cycles later (37.3 us). The result is
 read over SPI in the BIST status register. The bench runs ``bist_pass`` and
 ``bist_fail`` check that the test passes, and that it flags exactly the two
 SRAMs with a planted fault (a stuck bit in drive 1's transmit buffer and a
-read fault in drive 3's receive buffer). Both passed on the RTL at commit
-6e54498, and both must also pass on the final netlist, where they have not
-yet been run.
+read fault in drive 3's receive buffer). Both pass on the RTL, and sign-off's gate-level check runs
+them on the synthesized and the final netlist.
 
 Floorplan and power
 -------------------
@@ -953,12 +1014,32 @@ the same cause behind the port clocks.
 
 The respin therefore stops every SRAM clock pin in shift mode behind a
 ``clock_gate``, so that no SRAM pin is checked in shift mode without an
-exception. The BIST clock pins run only in bist mode. The tree builds
-each SRAM clock pin's branch ahead of the registers that drive it, by the
-macro's clock latency from its Liberty, and each BIST collar is placed by
-its SRAM. Register banks that load under one enable are clocked through a
-``clock_gate`` whose test enable is ``scan_en``, so that the chains still
-shift. The gated share of flops is reported on the synthesized netlist.
+exception. The BIST clock pins run only in bist mode. Register banks that
+load under one enable are clocked through a ``clock_gate`` whose test
+enable is ``scan_en``, so that the chains still shift. The gated share of
+flops is reported on the synthesized netlist.
+
+The SRAM Liberty gives its clock pins no insertion delay, so the tree
+builder balances them with the registers. The clock tree stage then
+changes two things before repair. Each clock gate that drives an SRAM
+clock pin gets a strong buffer at its output, because the gate cell alone
+drove up to 300 um of wire to the macro, 0.85 ns late with a slew of
+1.2 ns. The BIST branch, the output of ``u_bist_clock_gate`` that clocks
+the sequencer and the ten collars, is delayed as a whole by delay cells at
+the gate, added one at a time until the worst BIST pin meets hold with the
+0.10 ns margin, and never past the point where a path leaving the branch
+keeps less than 0.30 ns of setup slack. The stage writes the groups and
+their slacks to ``6_cts_branches.txt``. The collars' read data and the
+sequencer's paths stay inside the branch, so only the paths into it lose
+hold slack: ``scan_en`` at the scan enable pins, the core reset at the
+collars, and the scan chains, which enter the branch once each because
+they take it as a domain of its own with a lock-up latch at either end.
+The registers that launch into the SRAM data pins hang on the port clock
+roots together with the rest of the port, so their hold is left to
+repair. The bound does not yet cover the window of the core reset into the
+branch, which then misses recovery in bist mode (Respin layout flow
+record, What fails and why), so the branch delay is not yet fit for a
+release layout.
 
 Floorplan
 ~~~~~~~~~
@@ -966,14 +1047,19 @@ Floorplan
 The outline, pad ring, macro places and bands stay as in section
 Floorplan and power. Release 1.1 packed the logic in the middle and east
 of the core at a placement density of 0.60, while the north-west and
-south-west quarters stayed empty. The respin sets the density and any
-regions from the data flow, from the placement picture, the congestion
-map and the IR map, so that the host band and the switch are not packed.
-Spare cells, a mix of gates and flops of about 1% of the standard cell
-area, are spread evenly over the standard-cell rows with their inputs
-tied and outputs open, outside the scan chains. Their names start with
-``spare_``, so that a script finds them. Utilization reads lower than
-release 1.1's by what is recovered, since the outline is fixed.
+south-west quarters stayed empty. The respin places at a density of 0.45,
+just above the mean fill of the rows beside the SRAM bands, and holds
+each BIST collar in a region of the logic channel in front of the SRAM
+that it drives. Spare cells, a mix of gates and flops of about 1% of the
+standard cell area, are spread evenly over the standard-cell rows with
+their inputs tied and outputs open, outside the scan chains. Their names
+start with ``spare_``, so that a script finds them.
+
+Utilization reads lower than release 1.1's by what is recovered, since
+the outline is fixed. The floorplan check and the utilization check
+therefore fail only above their bounds (55% expected after the tree and
+repair, 54% routed) or on a core that is not the frozen outline, and they
+report how far below 52% the layout is.
 
 Power
 ~~~~~
@@ -981,20 +1067,27 @@ Power
 The standard cells draw 58 mW at the workload, and the clock and the
 registers take 55 mW of that, so the power to recover lies in registers
 that are clocked while they hold their value. The SRAMs' charge of 6.32 mW
-each is fixed by the sign-off limits and does not fall. The respin
-enables each SRAM port only in a cycle that reads or writes it, which
-lowers the SRAMs' instance power and the composed virus.
+each is fixed by the sign-off limits and does not fall, and the composed
+virus keeps every SRAM port busy in every cycle of its windows. The SRAM
+enables were read for power: each port's enable is already high only in
+a cycle that reads or writes it (``wr_en``, ``rd_en`` and the BIST
+steps), so the respin leaves them as they are. The rest of the 126.38 mW
+is the SRAMs' instance power (4.30 mW), the PHYs (0.44 mW) and the pads
+(0.09 mW).
 
 Targets
 ~~~~~~~
 
-The targets follow from the baseline. Hold cells: the BIST pin class goes
-to nearly zero, the SRAM data pins to about a quarter, and the input
-port, PHY, scan hop and register classes stay (1,405 cells in release
-1.1). Cell area: the hold cells' 33,000 um2 on SRAM pins and the enable
-muxes of gated registers are recovered, and the spares add about 1%.
-Power: clock gating of at least half of the flops takes a quarter off
-the clock and register power. The cell count is held to the same
+The targets follow from the baseline. Hold cells: the BIST pin class
+(2,453) goes to nearly zero and the SRAM data pins (544) to about a
+quarter, while the input port, PHY, scan hop and register classes (1,405
+cells in release 1.1, of which the repair margin takes most of the 1,055
+that no mode needs) stay, which leaves about 400 cells for what the SRAM
+classes keep. Cell area: the 75,500 um2 to recover come from the hold
+cells on SRAM pins (about 37,800 um2), the enable muxes that clock
+gating removes and the logic that the units shed, less the spares' 1%.
+Power: 112 mW asks for 14.4 mW (26%) off the clock and register power of
+55.07 mW, from the register banks that the gates hold still. The cell count is held to the same
 function at descriptor depth 4, and the plan's 32,000 is not reached
 without cutting function (Respin baseline record, Cells by unit).
 

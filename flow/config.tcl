@@ -126,7 +126,31 @@ set sram_strap_width  2.0
 set sram_strap_pitch  20.0
 
 # placement
-set place_density 0.60
+# The standard cells after the tree and repair fill about 40% of the rows
+# left beside the SRAMs and their halos. At 0.60 the placer packed them into the
+# middle and east and left the north-west and south-west quarters empty, so the
+# target sits just above the mean fill and leaves room for tree and hold cells.
+set place_density 0.45
+
+# Each BIST collar is held within this depth of the logic channel in front of its SRAM.
+set collar_depth 30.0
+
+# Spare cells for metal-only changes: groups of this mix, each with its own
+# tie cell, at about this share of the standard-cell area, spread on a grid
+# over the rows. They are named spare_<kind>_<n> and stay out of scan.
+set spare_mix {
+  sg13g2_dfrbp_1 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1  2
+  sg13g2_inv_2   2
+  sg13g2_buf_2   1
+  sg13g2_mux2_1  1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_xor2_1  1
+}
+set spare_share   0.010
+set spare_pattern spare_*
 set place_seed    1
 
 # clock tree
