@@ -220,6 +220,38 @@ but without the gate buffers gave 1,385 hold cells at the tree stage and
 -0.883 ns on the SRAM read path, and its route was stopped for the gate
 buffers.
 
+Branch delay off
+----------------
+
+Sign-off fails the branch delay on the collars' reset recovery and on the
+port skew in shift and bist, so the flow was run again with
+``sram_branch_delay 0`` (the gate buffers kept) on the integrated branch
+(merge commit ``dd43f3d``'s sources, build ``/var/cache/vouzela-pm/integ_build``,
+``make finish FLOW_THREADS=6``), once at density 0.45 and once at 0.60.
+Both stopped at global route::
+
+   [WARNING GRT-1285] 1112 nets must cross the edge of the area from (1670.4, 705.6) to (2354.4, 864.0) um,
+   but at these settings the router counts 992 tracks across it, so the route can't finish.
+   Macros there: u_core.g_port[3].u_port.u_rx_buffer.u_sram, u_core.g_port[3].u_port.u_tx_buffer.u_sram.
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+At 0.60 the tree stage's hold repair put in 2,647 hold cells (1,071 with
+the branch delay) and met timing at the tree (worst setup +0.524 ns on
+``clk_core``, 1,256 hold endpoints repaired, ``6_cts.log``), and the global
+router's wire length was 8.01 m (8.72 m at 0.45), against 3.77 m for the
+folded design. The same congestion at both densities points away from the
+density and towards what the respin puts in the logic channel in front of
+drive 3's buffers: the collars held in their regions there, and the hold
+cells that now sit between the collars and the BIST pins. This is a
+diagnosis from the router's messages and the counts, not yet a run.
+
+The three attempts at the SRAM clock branches so far: tapping the SRAM
+clock pins higher up the tree (first round, bist setup -7.7 ns), delaying
+the BIST branch (routes, fails reset recovery by 4.21 ns and port skew),
+and no branch delay with gate buffers (global route fails on congestion).
+The next one to try is to clock each SRAM early at its own gate, without
+moving the collars into the channel.
+
 Not run
 -------
 
