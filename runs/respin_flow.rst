@@ -226,7 +226,7 @@ Branch delay off
 Sign-off fails the branch delay on the collars' reset recovery and on the
 port skew in shift and bist, so the flow was run again with
 ``sram_branch_delay 0`` (the gate buffers kept) on the integrated branch
-(merge commit ``dd43f3d``'s sources, build ``/var/cache/vouzela-pm/integ_build``,
+(commit ``8d8523e``, build ``/var/cache/vouzela-pm/integ_build``,
 ``make finish FLOW_THREADS=6``), once at density 0.45 and once at 0.60.
 Both stopped at global route::
 
