@@ -234,6 +234,9 @@ puts $branch_table [format "%-44s %-8s %6s %6s %5s %9s %9s %9s %9s %9s %9s  %s" 
 set sram_branch_delay 1
 set branch_cell sg13g2_dlygate4sd3_1
 set branch_setup_reserve 0.30
+# At most this many delay cells per branch; one cell (about 0.56 ns at the
+# slow corner) keeps the collars inside sign-off's port skew bound.
+set branch_max_cells 1
 set branch_count 0
 dict for {root_name pin_names} $branch_pins {
   set root [get_pins $root_name]
@@ -264,7 +267,7 @@ dict for {root_name pin_names} $branch_pins {
     set instance [[ord::get_db_block] findInst [get_full_name [get_property $root instance]]]
     set location [$instance getLocation]
     set note "limited by setup"
-    while {$hold_after < $hold_margin} {
+    while {$hold_after < $hold_margin && $added < $branch_max_cells} {
       set name branch_delay_${branch_count}_$added
       insert_buffer -net [get_name $net] -buffer_cell $branch_cell -buffer_name $name \
         -net_name ${name}_net -location [lmap value $location {expr {$value / 1000.0}}]

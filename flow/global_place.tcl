@@ -108,6 +108,9 @@ puts "Capture registers held at their SRAM pins: $captured"
 # SRAM's side.
 set collars 0
 foreach sram [$block getInsts] {
+  if {!$collar_regions} {
+    break
+  }
   if {[[$sram getMaster] getName] ne $sram_master} {
     continue
   }
@@ -150,8 +153,11 @@ foreach sram [$block getInsts] {
   puts [format "Collar %-32s %4d cells in front of %s" [string trimright $collar .] $members [$sram getName]]
   incr collars
 }
-if {$collars != 10} {
+if {$collar_regions && $collars != 10} {
   error "found $collars BIST collars for 10 SRAMs"
+}
+if {!$collar_regions} {
+  puts "BIST collars left to the placer (collar_regions 0)"
 }
 
 # Hold the nets between synchronizer stages unbuffered through the placer's
