@@ -136,7 +136,7 @@ set place_density 0.45
 set collar_depth 30.0
 # 1 holds each BIST collar in a region in front of its SRAM, 0 leaves the
 # collars to the placer (Respin layout flow record, Collar regions off).
-set collar_regions 1
+set collar_regions 0
 
 # Spare cells for metal-only changes: groups of this mix, each with its own
 # tie cell, at about this share of the standard-cell area, spread on a grid

@@ -266,3 +266,49 @@ lock-up latches of the chains. ``make equivalence`` on the placed netlist
 not its cause. The placed netlist of commit ``7bf817e`` was not checked. No GDS, DRC or LVS was run. ``make respin-measure`` was not run, since
 this build has no sign-off power report. No second or third
 placement density was tried (section Placement density).
+
+Collar regions off, branch delay capped at one cell
+---------------------------------------------------
+
+The fourth attempt leaves the BIST collars to the placer
+(``collar_regions 0`` in ``flow/config.tcl``) and caps the BIST branch delay
+at one ``sg13g2_dlygate4sd3_1`` (``branch_max_cells 1`` in ``flow/cts.tcl``,
+about 0.56 ns at the slow corner, inside sign-off's port skew bound by the
+estimate in What fails and why). It was run with ``make route
+FLOW_THREADS=6`` and then ``make finish FLOW_THREADS=6`` on the commit that
+adds these switches, with only ``collar_regions`` set to 0 (build
+``/var/cache/vouzela-pm/tryB_build``). A second build with the collars also
+left to the placer and the branch delay off (``sram_branch_delay 0``, build
+``/var/cache/vouzela-pm/tryC_build``) was run to route only.
+
+===================================  ===================  ===================
+figure                               delay capped (B)     delay off (C)
+===================================  ===================  ===================
+global route                         routes, overflow     routes, overflow
+                                     70 tracks on 65      72 tracks on 68
+                                     gcell edges, none    gcell edges, none
+                                     short                short
+global route wire                    4.97 m               5.03 m
+worst setup / hold after route,      +0.884 / +0.021 ns   +0.465 / +0.013 ns
+flow's view
+hold cells after route               2,418 (28,767 um2)   2,888 (39,354 um2)
+on SRAM BIST pins                    1,085                1,689
+on SRAM data pins                    498                  466
+on PHY pins / PHY outputs            304 / 200            277 / 176
+===================================  ===================  ===================
+
+Leaving the collars to the placer removes the congestion in front of drive
+3's buffers (GRT-0116 and GRT-0232 above): both builds route. The capped
+delay saves 604 cells on the BIST pins against no delay.
+
+The routed ECO and finish stage of build B then gave 3,560 hold cells
+(37,863 um2): the ECO's hold repair added 1,142, of which 563 on the BIST
+pins and 335 on register paths, to reach setup +0.885 ns and hold +0.135 ns
+on its extracted view (``7_eco.log``). That is over the respin's goal of
+1,800 hold cells; the ECO's hold margin against the route stage's view is
+the next thing to read. Router DRC after route: 0. Sign-off's slack, clocks
+and electrical checks on this layout were started (``--out
+build/signoff_timing``) and had not ended when this record was written; no
+result of them is claimed. Main's flow now leaves the collars to the placer,
+since this is the only setting of the four that routes with timing met at
+the flow's view; the branch delay stays capped at one cell.
