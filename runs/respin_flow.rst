@@ -307,8 +307,11 @@ pins and 335 on register paths, to reach setup +0.885 ns and hold +0.135 ns
 on its extracted view (``7_eco.log``). That is over the respin's goal of
 1,800 hold cells; the ECO's hold margin against the route stage's view is
 the next thing to read. Router DRC after route: 0. Sign-off's slack, clocks
-and electrical checks on this layout were started (``--out
-build/signoff_timing``) and had not ended when this record was written; no
-result of them is claimed. Main's flow now leaves the collars to the placer,
+and electrical checks on this finished layout (``signoff run
+signoff/sata_pm.toml --only slack,clocks,electrical --out
+build/signoff_timing``) passed: slack 57 of 57, clocks 21 of 21 (port skew
+in shift and bist within bounds), electrical 28 of 28, worst setup +0.880 ns
+and hold +0.113 ns. No other sign-off check, no DRC, LVS, equivalence or
+whole sign-off was run on it. Main's flow now leaves the collars to the placer,
 since this is the only setting of the four that routes with timing met at
 the flow's view; the branch delay stays capped at one cell.
