@@ -311,7 +311,10 @@ and electrical checks on this finished layout (``signoff run
 signoff/sata_pm.toml --only slack,clocks,electrical --out
 build/signoff_timing``) passed: slack 57 of 57, clocks 21 of 21 (port skew
 in shift and bist within bounds), electrical 28 of 28, worst setup +0.880 ns
-and hold +0.113 ns. No other sign-off check, no DRC, LVS, equivalence or
-whole sign-off was run on it. Main's flow now leaves the collars to the placer,
+and hold +0.113 ns. Crossings, structure, placement and constrained (``--only
+crossings,structure,placement,constrained --out build/signoff_struct``)
+passed too, with a cell area of 956,260 um2 (goal 1,010,000 or less). No
+other sign-off check, no DRC, LVS, equivalence, power or whole sign-off was
+run on it. Main's flow now leaves the collars to the placer,
 since this is the only setting of the four that routes with timing met at
 the flow's view; the branch delay stays capped at one cell.
