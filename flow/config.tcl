@@ -169,6 +169,16 @@ set cts_cluster_size 8
 set cts_max_skew     0.15
 set cts_max_slew     0.15
 
+# How much earlier than its leaf each SRAM clock gate takes its clock (slow
+# corner). The SRAM input pins' hold time is 0.85 to 0.93 ns there, so 0.8 ns
+# covers most of it; the SRAM read data keeps over 1.9 ns of clock to output
+# at the fast corner, so its hold is not at risk.
+set sram_clock_advance 0.80
+
+# Sign-off holds every net on IHP, clocks too, to a fanout of 8; an SRAM clock
+# gate takes its clock only from a tree node with room under it.
+set clock_max_fanout 8
+
 # Hold into the kit's SRAMs has needed a margin of 0.1 ns to pass sign-off, so
 # every hold check is repaired to it.
 set hold_margin      0.10
@@ -187,6 +197,13 @@ set route_layer_adjustments {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal
 # repaired by the routed ECO. Twice the margin here cost about 5,300 buffers,
 # most on scan chain hops.
 set routed_hold_margin 0.10
+
+# The routed ECO repairs hold on the extracted wires, the nearest view to
+# sign-off's, so it needs only the room between that view and sign-off's
+# (0.022 ns at the worst hold path of the fourth respin layout attempt). With
+# 0.10 here, that attempt's ECO added 1,142 hold cells to paths that sign-off
+# would have passed.
+set eco_hold_margin 0.05
 
 # Sign-off's slow corner takes 1.12 times the kit's nominal capacitance, which
 # the flow's own extraction does not, so slew and load are repaired with room

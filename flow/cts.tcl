@@ -115,6 +115,126 @@ foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
 puts "Buffered [dict size $buffered_nets] SRAM clock gates with $sram_clock_buffer"
 estimate_parasitics -placement
 
+# Take the SRAM clock gates off their leaves
+# The SRAM's internal clock latency shows up as a hold time of 0.3 ns (fast
+# corner) to 0.9 ns (slow corner) on every input pin, and the tree balanced
+# each SRAM clock pin about 0.1 ns after the registers that launch into it, so
+# hold repair padded every address, data and BIST pin. Each SRAM clock gate
+# instead takes its clock from the tree node, upstream on its own path and of
+# the same polarity, that arrives nearest to sram_clock_advance before its
+# present leaf. The SRAM then clocks earlier than the registers around it: its
+# input pins gain that much hold and lose that much setup, and its read data
+# gains that much setup.
+proc clock_chain {pin} {
+  # drivers from the pin up to the clock root, each with its inversion
+  set chain {}
+  set p $pin
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $p] -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_lib_cells -of_objects [get_property $driver instance]]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      break
+    }
+    lappend chain [list $driver [get_property $cell is_inverter]]
+    set p [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+  }
+  return $chain
+}
+set tapped 0
+set tapped_gates [dict create]
+# loads of each tree node, so that no tap takes one over its fanout limit
+set tap_loads [dict create]
+set tap_table [open $results/6_cts_sram_taps.txt w]
+puts $tap_table [format "%-60s %-36s %-36s %8s %8s" "clock gate or mux pin" "leaf" "new tap" "leaf ns" "tap ns"]
+foreach sram [get_cells -hierarchical -filter "ref_name == $sram_master"] {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    if {![string match *CLK [get_property $pin lib_pin_name]]} {
+      continue
+    }
+    # SRAM clock pin <- gate buffer <- clock gate
+    set gate_pin ""
+    set p $pin
+    for {set i 0} {$i < 3} {incr i} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $p] -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set instance [get_property $driver instance]
+      if {[string match *lgcp* [get_property $instance ref_name]]} {
+        set gate_pin [get_pins -of_objects $instance -filter "lib_pin_name == CLK"]
+        break
+      }
+      set p [get_pins -of_objects $instance -filter "direction == input"]
+    }
+    if {$gate_pin eq ""} {
+      puts "SRAM clock tap: [get_full_name $pin] has no clock gate within two cells, left on its leaf"
+      continue
+    }
+    if {$sram_clock_advance <= 0} {
+      continue
+    }
+    # A clock gate behind a clock mux is advanced at each of the mux's inputs
+    set targets [list $gate_pin]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $gate_pin] -filter "direction == output"]
+    if {$driver ne "" && [string match *mux2* [get_property [get_property $driver instance] ref_name]]} {
+      set targets [lmap name {A0 A1} {get_pins -of_objects [get_property $driver instance] -filter "lib_pin_name == $name"}]
+    }
+    foreach target $targets {
+      if {[dict exists $tapped_gates [get_full_name $target]]} {
+        continue
+      }
+      dict set tapped_gates [get_full_name $target] 1
+      set chain [clock_chain $target]
+      if {[llength $chain] < 2} {
+        continue
+      }
+      set leaf_arrival [get_property [lindex $chain 0 0] arrival_max_rise]
+      set best ""
+      set best_arrival $leaf_arrival
+      set inversions 0
+      for {set k 1} {$k < [llength $chain]} {incr k} {
+        incr inversions [lindex $chain [expr {$k - 1}] 1]
+        if {$inversions % 2} {
+          continue
+        }
+        set candidate [lindex $chain $k 0]
+        set candidate_net [get_full_name [get_nets -of_objects $candidate]]
+        if {![dict exists $tap_loads $candidate_net]} {
+          dict set tap_loads $candidate_net [llength [get_pins -of_objects [get_nets -of_objects $candidate] \
+            -filter "direction == input"]]
+        }
+        if {[dict get $tap_loads $candidate_net] >= $clock_max_fanout} {
+          continue
+        }
+        set arrival [get_property $candidate arrival_max_rise]
+        if {abs($leaf_arrival - $sram_clock_advance - $arrival) < abs($leaf_arrival - $sram_clock_advance - $best_arrival)} {
+          set best $candidate
+          set best_arrival $arrival
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      set instance [$block findInst [get_full_name [get_property $target instance]]]
+      set iterm [$instance findITerm [get_property $target lib_pin_name]]
+      set leaf_name [[$iterm getNet] getName]
+      set tap_net [$block findNet [get_full_name [get_nets -of_objects $best]]]
+      dict incr tap_loads [$tap_net getName]
+      $iterm disconnect
+      $iterm connect $tap_net
+      puts $tap_table [format "%-60s %-36s %-36s %8.3f %8.3f" [get_full_name $target] $leaf_name [$tap_net getName] \
+        $leaf_arrival $best_arrival]
+      incr tapped
+    }
+  }
+}
+close $tap_table
+puts "Took $tapped SRAM clock gate and clock mux pins off their leaves"
+estimate_parasitics -placement
+
 # SRAM clock branches
 # The SRAM Liberty gives its clock pins no insertion delay, so the tree
 # balances them with the registers, and the macro's internal clock latency
@@ -228,9 +348,9 @@ puts $branch_table "Hold is the worst at the branch's SRAM pins, setup the worst
 puts $branch_table "branch, entry the worst hold of paths that enter it, each over every scene."
 puts $branch_table [format "%-44s %-8s %6s %6s %5s %9s %9s %9s %9s %9s %9s  %s" branch pins moved launch cells \
   "hold (ns)" after "setup" after "entry" after note]
-# The BIST branch delay misses sign-off's port skew bound and the core reset's
-# recovery into the collars (Respin layout flow record), so set this to 0 for
-# a release layout.
+# Without a cap, the BIST branch delay missed sign-off's port skew bound and
+# the core reset's recovery into the collars (Respin layout flow record);
+# capped at one cell below, sign-off's slack and clocks checks pass.
 set sram_branch_delay 1
 set branch_cell sg13g2_dlygate4sd3_1
 set branch_setup_reserve 0.30

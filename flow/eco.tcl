@@ -103,12 +103,28 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set_dont_use $slew_repair_dont_use
 repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+# Sign-off judges slew and load without the modes' case analysis, so a net
+# that every mode holds constant, such as the enables of the BIST clock gates,
+# is timed and repaired once more with it lifted, then the modes are read again.
+foreach mode $timing_modes {
+  set_mode $mode
+  foreach port {test_mode bist_mode scan_en} {
+    catch {unset_case_analysis [get_ports $port]}
+  }
+}
+set_mode func
+repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+read_sdc -mode func $sdc_file
+foreach mode [lrange $timing_modes 1 end] {
+  read_sdc -mode $mode constraints/$mode.sdc
+}
+set_mode func
 unset_dont_use $slew_repair_dont_use
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-if {[worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+if {[worst_slack -min] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 
 # find new, resized and removed cells
