@@ -318,3 +318,83 @@ other sign-off check, no DRC, LVS, equivalence, power or whole sign-off was
 run on it. Main's flow now leaves the collars to the placer,
 since this is the only setting of the four that routes with timing met at
 the flow's view; the branch delay stays capped at one cell.
+
+SRAM clocks early at their gates, ECO hold margin
+-------------------------------------------------
+
+The fifth attempt follows the fourth's plan line: clock each SRAM early at
+its own gate. Its cause, from the SRAM Liberty and the tree stage's branch
+table: the macro's input pins need 0.85 to 0.93 ns of hold at the slow
+corner (0.3 ns at the fast one), and the tree put each SRAM clock pin about
+0.1 ns after the registers that launch into it (``6_cts_balance.txt``), so
+hold repair padded nearly every address, data and BIST pin. The SRAM's read
+data keeps 1.9 ns of clock to output at the fast corner, so an earlier SRAM
+clock costs no hold at the registers that take it.
+
+What changed (commit ``aa03ef6``):
+
+- ``flow/cts.tcl``: after the gate buffers, each SRAM clock gate takes its
+  clock from the tree node upstream on its own path, of the same polarity,
+  whose arrival is nearest to ``sram_clock_advance`` (0.8 ns) before its
+  leaf; where a clock mux feeds the gate (the receive buffers' write port),
+  each mux input is moved instead. No node is taken over a fanout of 8. The
+  moves are listed in ``6_cts_sram_taps.txt``.
+- ``flow/config.tcl``: ``eco_hold_margin`` 0.05 ns for the routed ECO,
+  which repairs on extracted wires; the tree and route stages keep 0.10 ns.
+- ``flow/eco.tcl``: slew and load are repaired a second time with the
+  modes' case analysis lifted, since sign-off judges them so.
+
+Trials, each a separate clone of commit ``9aaf224`` with the settings
+below, built with ``make build/flow/8_finish.odb FLOW_THREADS=6`` (no GDS)
+in its own build folder under ``/var/cache/vouzela-pm``. Margins are tree /
+route / ECO hold margins in ns; the advance is ``sram_clock_advance``;
+"gates only" means before clock mux inputs were moved; the branch is the
+capped BIST branch delay. Hold cells after tree, route and finish; setup
+and hold after the ECO are the ECO's own extracted view (``7_eco.log``).
+
+=====  =================  ==============  ======  =====================  ===============
+trial  margins            advance         branch  hold cells             ECO setup / hold
+=====  =================  ==============  ======  =====================  ===============
+1      0.03/0.03/0.05     none            on      1,497 / 2,506 / 3,021  +0.862 / +0.101
+2      0.00/0.00/0.05     none            on      1,509 / 2,423 / 2,970  +0.864 / +0.100
+3      0.05/0.05/0.05     none            on      1,479 / 2,333 / 2,945  +0.887 / +0.104
+4      0.05/0.05/0.05     0.5, gates only on        808 / 1,516 / 1,743  +0.353 / +0.108
+5      0.05/0.05/0.05     0.5, gates only off     1,863 / 2,525 / 2,807  +0.397 / +0.091
+6      0.05/0.05/0.05     0.8, gates only off     1,197 / 1,859 / 2,068  +0.441 / +0.065
+7      0.05/0.05/0.05     0.5             on        906 / 1,626 / 1,844  +0.393 / +0.104
+8      0.05/0.05/0.05     0.8             on      1,032 / 1,339 / 1,404  +0.405 / +0.098
+9      0.05/0.05/0.05     1.0             on      1,059 / 1,303 / 1,366  +0.432 / +0.105
+10     0.10/0.10/0.05     0.8             on      1,054 / 1,324 / 1,324  +0.367 / +0.063
+11     0.10/0.10/0.05     0.8, fanout 8,  on      1,178 / 1,457 / 1,508  +0.408 / +0.108
+                          ECO slew fix
+=====  =================  ==============  ======  =====================  ===============
+
+Read from the table: lower hold margins alone (trials 1 to 3) save little,
+since most hold cells come after the tree stage on paths that its
+placement-based view had passed; the early SRAM clock is what removes them.
+The branch delay still pays with the early clock (trial 5 against 4). Lower
+tree and route margins (trial 8 against 10) cost more cells at the ECO than
+they save.
+
+Sign-off on trial 10 (``signoff run signoff/sata_pm.toml --only
+slack,clocks,electrical``): slack 57 of 57 and clocks 21 of 21 passed
+(setup +0.272, hold +0.037 ns), electrical failed 16 of 28: two tree nodes
+drove 17 and 9 pins with the moved gates (limit 8), and the enable of two
+BIST clock gates reached 2.925 ns of slew at the slow corner (limit 2.507).
+The flow's view had timed that net as constant under case analysis; with
+the case analysis lifted it read 2.63 ns. Trial 11 is trial 10 with both
+causes fixed, and is main's flow at ``aa03ef6``.
+
+Trial 11 (build ``/var/cache/vouzela-pm/tryL_build``): global route
+overflow 110 tracks on 102 gcell edges, none short; router DRC 0; wire
+3.90 m; 1,508 hold cells, 20,670 um2 (``scripts/hold_cells.py``), against
+the goal of 1,800 cells and 22,000 um2. The BIST branch now starts at
+-0.409 ns of hold at the SRAM pins instead of -0.717 ns. Sign-off's slack
+(57 of 57), clocks (21 of 21) and electrical (28 of 28) checks passed on its
+finished database's DEF, setup +0.347 ns and hold +0.070 ns. A count of
+where its hold cells end, by a one-off script that was not committed: 653
+on register data pins (most of them the receive front ends behind the PHY
+outputs, and the crossing synchronizers), 286 on PHY transmit pins, 211 on
+SRAM write data pins, 60 on other SRAM input pins, 47 on scan hops. The
+committed class table is ``make respin-measure`` on the signed-off build
+(section Release 2.0 layout, below, when recorded).
