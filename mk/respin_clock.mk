@@ -27,3 +27,25 @@ sram-checks: $(FLOW_DIR)/5_2_place.odb
 	  grep '^sram checks:' $(FLOW_DIR)/sram_checks_$$mode.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# BIST and functional clock pins of each SRAM port in bist mode, against the
+# read data's slack, at both corners of the hand-off views (design review G3)
+PAIRS_SPEF_DIR ?= $(FLOW_DIR)
+PAIRS_RUN = openroad -exit -no_init -no_splash scripts/sram_clock_pairs.tcl
+.PHONY: sram-clock-pairs sram-clock-pairs-bad
+sram-clock-pairs: $(FLOW_DIR)/8_finish_slow.spef $(FLOW_DIR)/8_finish_fast.spef
+	@for corner in slow fast; do \
+	  PAIRS_DEF=$(FLOW_DIR)/8_finish.def PAIRS_SPEF=$(PAIRS_SPEF_DIR)/8_finish_$$corner.spef PAIRS_CORNER=$$corner \
+	    PAIRS_TABLE=$(FLOW_DIR)/sram_clock_pairs_$$corner.txt $(PAIRS_RUN) > $(FLOW_DIR)/sram_clock_pairs_$$corner.log 2>&1; \
+	  status=$$?; grep '^sram clock pairs:' $(FLOW_DIR)/sram_clock_pairs_$$corner.log || status=1; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# every BIST clock 10 ns late must fail
+sram-clock-pairs-bad: $(FLOW_DIR)/8_finish_slow.spef
+	@if PAIRS_DEF=$(FLOW_DIR)/8_finish.def PAIRS_SPEF=$(PAIRS_SPEF_DIR)/8_finish_slow.spef PAIRS_CORNER=slow \
+	  PAIRS_EXTRA_NS=10 PAIRS_TABLE=$(FLOW_DIR)/sram_clock_pairs_bad.txt $(PAIRS_RUN) \
+	  > $(FLOW_DIR)/sram_clock_pairs_bad.log 2>&1; then echo "sram clock pairs: the bad case passed"; exit 1; fi
+	@grep -q 'FAIL, 20 of 20 ports' $(FLOW_DIR)/sram_clock_pairs_bad.log \
+	  || { grep 'sram clock pairs' $(FLOW_DIR)/sram_clock_pairs_bad.log; echo "sram clock pairs: the bad case failed for another reason"; exit 1; }
+	@echo "sram clock pairs: the bad case fails as it must"
