@@ -686,10 +686,17 @@ sound.
      - serious
      - Both pins are on ``clk_core`` in bist mode, one behind the BIST
        clock mux and gate, the other behind the BIST clock gate. Their
-       arrival difference at each SRAM is to be reported by the clock
-       tree stage and bounded.
-     - Not yet reported.
-     - open
+       arrival difference at each SRAM port is reported and bounded by
+       the read data's slack: a later BIST clock must leave setup slack,
+       an earlier one hold slack.
+     - ``make sram-clock-pairs`` on the hand-off parasitics, with a bad
+       case that must fail (``make sram-clock-pairs-bad``). On the layout
+       of commit aa03ef6 (the release 2.0 candidate's build), the BIST
+       clock arrived 1.144 ns earlier to 0.016 ns later than the
+       functional one at the slow corner and up to 0.511 ns earlier at
+       the fast one; the least margin left was 0.893 ns (fast corner),
+       all 20 ports pass.
+     - covered now
    * - G4
      - The BIST clock muxes switch with the SRAM gate open, so a glitch at
        the mux output reaches the pin.
