@@ -181,8 +181,11 @@ close $latency_file
 close $summary
 puts "clock: latencies are those of the listed registers, which end a timed path, each in $out_dir/latency_${mode}_${corner}.tsv"
 
-# registers that no clock reaches, leaving out the PHYs, which only source clocks
+# registers that no clock reaches, leaving out the PHYs, which only source
+# clocks, and the spare flops, whose clock pins are tied until a metal-only
+# change wires them
 set unclocked 0
+set spares_unclocked 0
 array set has_clock {}
 foreach name $clocked {
   set has_clock($name) 1
@@ -192,12 +195,17 @@ foreach cell [all_registers -edge_triggered -cells] {
     continue
   }
   if {![info exists has_clock([get_full_name $cell])]} {
+    if {[string match $spare_pattern [get_full_name $cell]]} {
+      incr spares_unclocked
+      continue
+    }
     incr unclocked
     if {$unclocked <= 10} {
       puts "clock: FAIL, register [get_full_name $cell] has no clock"
     }
   }
 }
+puts "clock: $spares_unclocked spare flops ($spare_pattern) have tied clocks and are not timed"
 if {$unclocked > 0} {
   puts "clock: FAIL, $unclocked registers have no clock"
   incr faults
