@@ -396,5 +396,13 @@ where its hold cells end, by a one-off script that was not committed: 653
 on register data pins (most of them the receive front ends behind the PHY
 outputs, and the crossing synchronizers), 286 on PHY transmit pins, 211 on
 SRAM write data pins, 60 on other SRAM input pins, 47 on scan hops. The
-committed class table is ``make respin-measure`` on the signed-off build
-(section Release 2.0 layout, below, when recorded).
+committed class table is ``make respin-measure`` on the whole sign-off's
+build (Respin result record, section Before and after).
+
+Two more layouts were built from commit ``aa03ef6`` for the power goal,
+each with ``make build/flow/8_finish.odb FLOW_THREADS=6`` and sign-off's
+slack, clocks, electrical and power checks, and dropped (Respin result
+record, section Power): the SRAM BIST clock gates fed from the chip's BIST
+clock gate (1,516 hold cells, 112.00 mW, port skew in bist 0.574 ns
+against 0.5) and the write muxes' BIST inputs left on their leaves (1,499
+hold cells, 112.16 mW, all four checks passed).
