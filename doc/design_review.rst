@@ -677,8 +677,9 @@ sound.
      - The collar registers have the asynchronous ``rst_n`` reset, so
        ``BIST_EN`` is low from reset without a clock.
      - The four-state reset check of ``make signoff`` on the RTL and the
-       final netlist.
-     - planned
+       final netlist; passed on the respin layout of commit aa03ef6
+       (Respin result record).
+     - covered now
    * - G3
      - In bist mode timing reads ``DOUT`` from ``B_CLK`` while the macro
        reads on ``B_BIST_CLK``; their arrival difference moves the real
@@ -816,13 +817,15 @@ sound.
      - Sign-off's gate-level check runs the bench, ``bist_pass`` and
        ``bist_fail`` among its runs, on the synthesized and the final
        netlist.
-     - Sign-off's gatesim check.
-     - planned
+     - Sign-off's gatesim check; 24 of 24 passed on the respin layout of
+       commit aa03ef6 (Respin result record).
+     - covered now
    * - G18
      - No density or region figures were given, and utilization falls in
        the fixed outline.
      - note
      - The Specification's Floorplan subsection of the respin gives the
        density and regions.
-     - ``make check-floorplan``.
-     - planned
+     - ``make check-floorplan``; passed on the respin layout of commit
+       aa03ef6 (Respin result record).
+     - covered now
