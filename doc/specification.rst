@@ -1036,10 +1036,23 @@ collars, and the scan chains, which enter the branch once each because
 they take it as a domain of its own with a lock-up latch at either end.
 The registers that launch into the SRAM data pins hang on the port clock
 roots together with the rest of the port, so their hold is left to
-repair. The bound does not yet cover the window of the core reset into the
-branch, which then misses recovery in bist mode (Respin layout flow
-record, What fails and why), so the branch delay is not yet fit for a
-release layout.
+repair. Without a cap the branch delay missed recovery of the core reset
+into the collars in bist mode (Respin layout flow record, What fails and
+why), so it is capped at one delay cell (about 0.56 ns at the slow
+corner).
+
+After the gate buffers, each SRAM clock gate takes its clock from a node
+of its own clock tree, upstream on its path and of the same polarity,
+about 0.8 ns earlier than its leaf at the slow corner, within the kit's
+fanout of 8; where a clock mux feeds the gate (the receive buffer's write
+port), both mux inputs are moved. The SRAM then clocks before the
+registers that launch into it, so its input pins gain that much hold and
+lose that much setup, and its read data, with 1.9 ns or more of clock to
+output at the fast corner, gains setup. The stage writes the moves to
+``6_cts_sram_taps.txt``. In bist mode the macro reads on its BIST clock
+pin while timing launches its read data from the functional clock pin
+(design review G3); the difference of the two arrivals at each SRAM port
+is bounded by the read data's slack (``make sram-clock-pairs``).
 
 Floorplan
 ~~~~~~~~~
