@@ -61,8 +61,25 @@ fewer than the spread asks; the cause was not read. ``make equivalence-routed`` 
 EQUIVALENT (exit 0)``, with ``scan_en`` held at 0.
 
 A second whole run, ``make signoff SIGNOFF_ARGS=--record`` in a clone of
-commit ``a1c5792`` with an empty build folder, was started at 20:33 UTC;
-its result is recorded in section Second run when it lands.
+commit ``a1c5792`` with an empty build folder
+(``/var/cache/vouzela-pm/release2b_build``), ran from 20:33 to about
+21:44 UTC (section Second run).
+
+Second run
+----------
+
+Commit ``a1c5792`` adds to ``aa03ef6`` the spare-flop fix of the clock
+report, the SRAM clock pairs check in ``make signoff``, records, and the
+power goal's row in signoff/pending; no input of the flow changed, and
+its finished DEF is byte for byte that of the first run. The sign-off
+command ended ``SIGNOFF OPEN sata_pm (not signed off): 28 passed; open:
+goals; not applicable: frozen, rebuilt, levels, faults, record`` (DRC
+with the extra rules 3 of 3 in 2,928 s, LVS 26 of 26), and the loop
+printed ``11 passed, 0 failed``: all ten own checks and the SRAM clock
+pairs check passed. ``--record`` left runs/signoff.csv unchanged. A
+``make respin-measure`` after it stopped on ``respin: FAIL, no instance
+power table build/virus/virus_power.tsv``, since that build composed no
+virus; the tables above come from the first run's build.
 
 Before and after
 ----------------
