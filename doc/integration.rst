@@ -215,7 +215,9 @@ Your PHY team must deliver, for each of the two PHYs:
 - Liberty at the slow, typical and fast corners that meets the 40% budgets
   above at the pins, with the arcs of the views,
 - the supply pads inside the footprint, and the PHY's own power, which the
-  chip's IR analysis leaves out.
+  chip's IR analysis leaves out,
+- a ``READY`` that stays low for at least 1 ns once it drops, since shorter
+  pulses are not handled.
 
 If a PHY misses a budget, the interface timing of the chip does not hold,
 and the chip must be timed again with the real views.

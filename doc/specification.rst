@@ -463,10 +463,10 @@ drive's SError, and Linux libata resets the drive's link when it finds P
 there (and when it finds bit 9, C), which aborts every command in flight on
 that drive. The host must then issue them again.
 
-If the host ends its held Data FIS with SYNC, the Dwords already received
-are still sent to the drive once the drive link is granted, ended with an
-inverted CRC as for any frame that arrived bad. The drive's answer is
-discarded, because the host link has moved on.
+If the host ends its held Data FIS with SYNC, the Dwords received before
+the last are still sent to the drive once the drive link is granted, ended
+with an inverted CRC as for any frame that arrived bad. The drive's answer
+is discarded, because the host link has moved on.
 
 The held host Data FIS is not stored, so it is never sent again and has no
 retry count. The drive's FISes taken meanwhile, the one in the reserved
@@ -1199,10 +1199,12 @@ link busy.
 
 The measure is the share of host-link Dword slots that carry frame Dwords
 from SOF to EOF. ALIGN pairs are left out of both counts, as neither frame
-nor gap, so the 95% is of the slots that remain. It must reach 95%
-downstream (writes, host Data FISes to the drives) and upstream (reads,
-drive Data FISes to the host). A maximum-length frame is SOF, 2049 FIS
-Dwords, the CRC and EOF, 2052 Dwords in all. At 95% a frame may take
+nor gap, so the 95% is of the slots that remain. The share is taken over
+back-to-back maximum-length frames, from the first frame's EOF to the last
+frame's EOF, and HOLD and HOLDA slots inside frames count as gap. It must
+reach 95% downstream (writes, host Data FISes to the drives) and upstream
+(reads, drive Data FISes to the host). A maximum-length frame is SOF, 2049
+FIS Dwords, the CRC and EOF, 2052 Dwords in all. At 95% a frame may take
 2052 / 0.95 = 2160 slots, which allows an overhead of 108 Dword slots for
 each frame (1.44 us, or 198 core cycles).
 
