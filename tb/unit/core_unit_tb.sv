@@ -333,6 +333,100 @@ module core_unit_tb;
     end
   end
 
+  // Link turnaround in real time, from the far end's R_OK or R_ERR at the
+  // receive pins to SYNC leaving the transmit register, ALIGN pairs left out
+  real turnaround_worst[5];
+  int  turnaround_count[5];
+  real xrdy_worst[5];
+  int  xrdy_count[5];
+
+  for (genvar p = 0; p < 5; p++) begin : g_turnaround_watch
+    bit  waiting;
+    bit  armed;
+    real answer_at;
+    int  aligns;
+    bit  synced;
+    bit  next_armed;
+    real sync_at;
+    int  next_aligns;
+    int  next_age;
+
+    initial begin
+      turnaround_worst[p] = 0.0;
+      turnaround_count[p] = 0;
+      waiting = 1'b0;
+      armed   = 1'b0;
+      synced  = 1'b0;
+      next_armed = 1'b0;
+      xrdy_worst[p] = 0.0;
+      xrdy_count[p] = 0;
+    end
+
+    // note when the far end's SYNC to that SYNC first stands at the pins
+    always @(rx_data[p] or rx_k[p]) begin
+      if (synced && !next_armed && rx_k[p] == 4'b0001 && rx_data[p] == u_host.SYNC) begin
+        next_armed  = 1'b1;
+        sync_at     = $realtime;
+        next_aligns = 0;
+        next_age    = 0;
+      end
+    end
+
+    // note when the far end's answer first stands at the pins
+    always @(rx_data[p] or rx_k[p]) begin
+      if (waiting && !armed && rx_k[p] == 4'b0001
+          && (rx_data[p] == u_host.R_OK || rx_data[p] == u_host.R_ERR)) begin
+        armed     = 1'b1;
+        answer_at = $realtime;
+        aligns    = 0;
+      end
+    end
+
+    // time the SYNC that follows, on the transmit register
+    always @(posedge tx_clk_out) begin
+      #0.01;
+      if (!phy_ready[p] || test_mode) begin
+        waiting = 1'b0;
+        armed   = 1'b0;
+        synced  = 1'b0;
+        next_armed = 1'b0;
+      end else if (next_armed) begin
+        // a next frame waiting sends X_RDY, anything else ends the watch
+        next_age++;
+        if (tx_k[p] == 4'b0001 && tx_data[p] == u_host.X_RDY) begin
+          real cycles;
+          cycles = ($realtime - 0.01 - sync_at) / 13.333 - next_aligns;
+          xrdy_count[p]++;
+          if (cycles > xrdy_worst[p]) xrdy_worst[p] = cycles;
+          synced     = 1'b0;
+          next_armed = 1'b0;
+        end else if (tx_k[p] == 4'b0001 && tx_data[p] == u_host.ALIGN) begin
+          next_aligns++;
+        end else if (next_age > 60 || (tx_k[p] == 4'b0001 && tx_data[p] != u_host.SYNC && tx_data[p] != u_host.CONT)) begin
+          synced     = 1'b0;
+          next_armed = 1'b0;
+        end
+      end
+      if (phy_ready[p] && !test_mode && tx_k[p] == 4'b0001) begin
+        if (tx_data[p] == u_host.WTRM) begin
+          waiting = 1'b1;
+        end else if (tx_data[p] == u_host.ALIGN) begin
+          if (armed) aligns++;
+        end else if (tx_data[p] == u_host.SYNC && waiting) begin
+          if (armed) begin
+            real cycles;
+            cycles = ($realtime - 0.01 - answer_at) / 13.333 - aligns;
+            turnaround_count[p]++;
+            if (cycles > turnaround_worst[p]) turnaround_worst[p] = cycles;
+            synced = 1'b1;
+          end
+          waiting = 1'b0;
+          armed   = 1'b0;
+        end
+      end
+    end
+  end
+
   // transmit marker pointers of each port
   logic [4:0][2:0] tx_mark_wr_now;
   logic [4:0][2:0] tx_mark_rd_now;
@@ -1079,6 +1173,25 @@ module core_unit_tb;
           check(seen[n] > 0 && good[n], name[n]);
         end
       end
+    end
+
+    // link turnaround in real time, every port
+    begin
+      real worst;
+      int  count;
+      worst = 0.0;
+      count = 0;
+      for (int p = 0; p < 5; p++) begin
+        count += turnaround_count[p];
+        if (turnaround_worst[p] > worst) worst = turnaround_worst[p];
+      end
+      $display("FIGURE turnaround_realtime_cycles %.2f (%0d answers)", worst, count);
+      for (int p = 0; p < 5; p++) begin
+        $display("%s: SYNC after the answer at worst %.2f cycles (%0d), next X_RDY after the far end's SYNC at worst %.2f cycles (%0d)",
+                 port_name(p), turnaround_worst[p], turnaround_count[p], xrdy_worst[p], xrdy_count[p]);
+      end
+      check(count > 0 && worst <= 11.0,
+            $sformatf("SYNC at most 11 transmit cycles after the far end's R_OK or R_ERR reaches the receive pins (worst %.2f in %0d answers; Specification, Link turnaround)", worst, count));
     end
 
     $display("%0d passed, %0d failed", passed, failed);
