@@ -1270,11 +1270,16 @@ is then given an equal share of what is left.
    * - total
      - 108
 
-A step of 12 slots may meet an ALIGN pair (2 slots). The multiplier must
-therefore send SYNC at most 10 transmit-clock cycles, ALIGN pairs left out,
-after the far end's R_OK or R_ERR reaches its receive interface, on every
-link. The bench checks this on every frame that a link model answers and
-reports the worst case (``FIGURE turnaround_cycles``).
+ALIGN pairs are left out of the share (Throughput), so a step's slots are
+counted without them. The multiplier must send SYNC at most 11
+transmit-clock cycles, ALIGN pairs left out, after the far end's R_OK or
+R_ERR arrives at its receive pins, on every link. The time is counted from
+the earliest moment that the PHY may present the answer (1.0 ns after
+RX_CLK rises) to the transmit register's edge that sends SYNC, which
+leaves one slot of the step's 12. The bench counts
+it in whole cycles on every frame that a link model answers (``FIGURE
+turnaround_cycles``), and ``make bench-turnaround`` times it in real time
+at the PHY pins over every bench run.
 
 Downstream, the steps between a host Data FIS's EOF and the host's next SOF
 are given the same allowances, 20 slots for the host or the drive and 12
@@ -1535,10 +1540,11 @@ the RTL; its gatesim check ran them on the routed netlist as well.
      - 10 cycles or less
      - 6.39 cycles
      - ``make unit-edges``, 48 trials, 22 of them behind an ALIGN pair
-   * - turnaround to SYNC
-     - 10 transmit cycles or less
-     - 10 cycles
-     - every run; 10 in ten of the twelve runs
+   * - turnaround to SYNC, from the answer at the receive pins
+     - 11 transmit cycles or less
+     - 9.64 cycles
+     - ``make bench-turnaround`` at commit ``c58b24e``, 781
+       answers over the twelve bench runs, in real time
    * - hold watchdog
      - 65,536 core cycles
      - 65,773 cycles from the Data FIS's SOF
