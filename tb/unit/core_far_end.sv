@@ -82,6 +82,7 @@ module core_far_end #(
     logic [31:0] words[$];
     bit          crc_ok;
     bit          corrupt;
+    logic [35:0] stream[$];
   endclass
 
   frame_t send_queue[$];
@@ -90,6 +91,11 @@ module core_far_end #(
   int     answers_err;
   int     force_errors;
   int     frames_aborted;
+  int     answers_sync;
+
+  // A stream frame waits after R_RDY, sending X_RDY, until the gate opens
+  bit     stream_gate;
+  bit     stream_waiting;
 
   // slot counts on each direction, for throughput
   bit     measure;
@@ -103,6 +109,44 @@ module core_far_end #(
     frame = new();
     frame.words   = words;
     frame.corrupt = corrupt;
+    send_queue.push_back(frame);
+  endfunction
+
+  // Queue a frame sent Dword by Dword from SOF to EOF ({k, data} each), with
+  // HOLD or DMAT placed before the FIS Dword at hold_at or cut_at.
+  // hold_cont sends the HOLD slots as HOLD, HOLD, CONT, junk and a last HOLD.
+  function automatic void queue_stream(input dword_queue_t words, input int hold_at, input int hold_slots,
+                                       input bit hold_cont, input int cut_at, input int cut_slots);
+    frame_t      frame;
+    logic [31:0] data[$];
+    logic [15:0] scrambler;
+    frame = new();
+    frame.words = words;
+    data = words;
+    data.push_back(crc_over(words));
+    scrambler = 16'hFFFF;
+    frame.stream.push_back({4'b0001, SOF});
+    foreach (data[i]) begin
+      if (i == hold_at) begin
+        for (int n = 0; n < hold_slots; n++) begin
+          if (hold_cont && n == 2 && hold_slots > 4) begin
+            frame.stream.push_back({4'b0001, CONT});
+          end else if (hold_cont && n > 2 && n < hold_slots - 1 && hold_slots > 4) begin
+            frame.stream.push_back({4'b0000, 32'($urandom())});
+          end else begin
+            frame.stream.push_back({4'b0001, HOLD});
+          end
+        end
+      end
+      if (i == cut_at) begin
+        for (int n = 0; n < cut_slots; n++) begin
+          frame.stream.push_back({4'b0001, DMAT});
+        end
+      end
+      frame.stream.push_back({4'b0000, data[i] ^ scramble_mask(scrambler)});
+      scrambler = scramble_step(scrambler);
+    end
+    frame.stream.push_back({4'b0001, EOF});
     send_queue.push_back(frame);
   endfunction
 
@@ -129,6 +173,9 @@ module core_far_end #(
     answers_err  = 0;
     force_errors = 0;
     frames_aborted = 0;
+    answers_sync = 0;
+    stream_gate  = 1'b1;
+    stream_waiting = 1'b0;
     measure      = 1'b0;
     send_slots   = 0;
     send_frame_slots = 0;
@@ -259,7 +306,22 @@ module core_far_end #(
 
         SEND_FRAME: begin
           frame_slot = 1'b1;
-          if (send_index == -1) begin
+          stream_waiting = 1'b0;
+          if (sending.stream.size() != 0) begin
+            // send the stream as it stands, once the gate is open
+            if (!stream_gate) begin
+              put_prim(X_RDY);
+              stream_waiting = 1'b1;
+            end else begin
+              word = sending.stream[0][31:0];
+              to_dut_data <= word;
+              to_dut_k    <= sending.stream[0][35:32];
+              void'(sending.stream.pop_front());
+              if (sending.stream.size() == 0) begin
+                state = SEND_WAIT;
+              end
+            end
+          end else if (send_index == -1) begin
             put_prim(SOF);
             send_scrambler = 16'hFFFF;
             send_index     = 0;
@@ -297,6 +359,7 @@ module core_far_end #(
             put_prim(SYNC);
           end else if (seen_prim == SYNC) begin
             answers_err++;
+            answers_sync++;
             state = IDLE;
           end
         end

@@ -333,13 +333,77 @@ module core_unit_tb;
     end
   end
 
+  // HOLD to HOLDA in real time, from the first HOLD of a frame at the
+  // receive pins to the first HOLDA in the port's transmit register
+  localparam real TX_PERIOD = 13.333;
+
+  bit  hold_watch;
+  int  hold_trials[2];
+  int  hold_missing;
+  int  hold_align_trials[2];
+  real hold_worst[2];
+  real hold_port_worst[5];
+
+  for (genvar p = 0; p < 5; p++) begin : g_hold_watch
+    logic [35:0] previous = '0;
+    bit          armed = 1'b0;
+    bit          waiting = 1'b0;
+    bit          early;
+    bit          saw_align;
+    real         presented;
+
+    // place 0 is a HOLD right after SOF, place 1 a HOLD after FIS Dwords
+    always @(posedge link_clk[p]) begin
+      #0.01;
+      if (rx_k[p] == 4'b0001 && rx_data[p] == pm_pkg::PRIM_SOF) begin
+        armed = 1'b1;
+      end else if (armed && rx_k[p] == 4'b0001 && rx_data[p] == pm_pkg::PRIM_HOLD) begin
+        armed = 1'b0;
+        if (hold_watch) begin
+          presented = $realtime - 0.01;
+          waiting   = 1'b1;
+          saw_align = 1'b0;
+          early     = (previous == {4'b0001, pm_pkg::PRIM_SOF});
+        end
+      end else if (rx_k[p] == 4'b0001 && rx_data[p] == pm_pkg::PRIM_EOF) begin
+        armed = 1'b0;
+      end
+      previous = {rx_k[p], rx_data[p]};
+    end
+
+    always @(posedge tx_clk) begin
+      real latency;
+      int  place;
+      #0.01;
+      if (waiting) begin
+        place = early ? 0 : 1;
+        if (tx_k[p] == 4'b0001 && tx_data[p] == pm_pkg::PRIM_HOLDA) begin
+          waiting = 1'b0;
+          latency = ($realtime - 0.01 - presented) / TX_PERIOD;
+          hold_trials[place]++;
+          hold_align_trials[place] += saw_align;
+          hold_worst[place]  = (latency > hold_worst[place]) ? latency : hold_worst[place];
+          hold_port_worst[p] = (latency > hold_port_worst[p]) ? latency : hold_port_worst[p];
+        end else if ($realtime - presented > 40.0 * TX_PERIOD) begin
+          waiting = 1'b0;
+          hold_missing++;
+          $display("%s sent no HOLDA within 40 cycles of the HOLD at %0t", port_name(p), presented);
+        end else if (tx_k[p] == 4'b0001 && tx_data[p] == pm_pkg::PRIM_ALIGN) begin
+          saw_align = 1'b1;
+        end
+      end
+    end
+  end
+
   // transmit marker pointers of each port
   logic [4:0][2:0] tx_mark_wr_now;
   logic [4:0][2:0] tx_mark_rd_now;
+  logic [4:0][7:0] align_count_now;
 
   for (genvar p = 0; p < 5; p++) begin : g_mark_taps
     assign tx_mark_wr_now[p] = dut.g_port[p].u_port.u_frame_engine.tx_mark_wr;
     assign tx_mark_rd_now[p] = dut.g_port[p].u_port.u_frame_engine.tx_mark_rd;
+    assign align_count_now[p] = dut.g_port[p].u_port.u_tx_back_end.align_count;
   end
 
   // far end access by index
@@ -419,6 +483,47 @@ module core_unit_tb;
       default: u_host.queue_frame(words, corrupt);
     endcase
   endtask
+
+  task automatic send_stream(input int port, input dword_queue_t words, input int hold_at, input int hold_slots,
+                             input bit hold_cont, input int cut_at, input int cut_slots);
+    case (port)
+      0: u_drive0.queue_stream(words, hold_at, hold_slots, hold_cont, cut_at, cut_slots);
+      1: u_drive1.queue_stream(words, hold_at, hold_slots, hold_cont, cut_at, cut_slots);
+      2: u_drive2.queue_stream(words, hold_at, hold_slots, hold_cont, cut_at, cut_slots);
+      3: u_drive3.queue_stream(words, hold_at, hold_slots, hold_cont, cut_at, cut_slots);
+      default: u_host.queue_stream(words, hold_at, hold_slots, hold_cont, cut_at, cut_slots);
+    endcase
+  endtask
+
+  task automatic set_stream_gate(input int port, input bit open);
+    case (port)
+      0: u_drive0.stream_gate = open;
+      1: u_drive1.stream_gate = open;
+      2: u_drive2.stream_gate = open;
+      3: u_drive3.stream_gate = open;
+      default: u_host.stream_gate = open;
+    endcase
+  endtask
+
+  function automatic bit stream_waiting(input int port);
+    case (port)
+      0: return u_drive0.stream_waiting;
+      1: return u_drive1.stream_waiting;
+      2: return u_drive2.stream_waiting;
+      3: return u_drive3.stream_waiting;
+      default: return u_host.stream_waiting;
+    endcase
+  endfunction
+
+  function automatic int answers_sync(input int port);
+    case (port)
+      0: return u_drive0.answers_sync;
+      1: return u_drive1.answers_sync;
+      2: return u_drive2.answers_sync;
+      3: return u_drive3.answers_sync;
+      default: return u_host.answers_sync;
+    endcase
+  endfunction
 
   task automatic force_errors(input int port, input int count);
     case (port)
@@ -991,6 +1096,145 @@ module core_unit_tb;
           "drive 0 takes a FIS after test mode and a reset");
   endtask
 
+  // A frame cut by DMAT right after SOF may close in the receive front end
+  // before the link control has seen the SOF through its filter.
+  task automatic test_cut_frames();
+    dword_queue_t words;
+    logic [31:0]  value;
+    bit           answered;
+    int           before_err;
+    int           before_sync;
+    int           trials[2];
+    int           errors[2];
+    int           flagged[2];
+    int           hangs[2];
+    $display("-- frames cut by DMAT after SOF and later, answered R_ERR with SError bit 25");
+    trials  = '{0, 0};
+    errors  = '{0, 0};
+    flagged = '{0, 0};
+    hangs   = '{0, 0};
+    for (int p = 0; p < 5; p++) begin
+      for (int n = 0; n < 16; n++) begin
+        int place;
+        int answer;
+        place = n % 2;
+        // seven FIS and CRC Dwords
+        words = (p == 4) ? register_h2d(n % 4, 8'hEC) : register_d2h(8'h50);
+        words.push_back($urandom(seed));
+        before_err  = answers_err(p);
+        before_sync = answers_sync(p);
+        idle($urandom() % 40);
+        send_stream(p, words, -1, 0, 1'b0, place ? 3 : 0, 2);
+        wait_answers(p, answers_ok(p) + answers_err(p) + 1, 8250);
+        answer = answers_err(p) - before_err - (answers_sync(p) - before_sync);
+        trials[place]++;
+        if (answers_err(p) == before_err) begin
+          hangs[place]++;
+          if (hangs[0] + hangs[1] <= 5) begin
+            $display("%s: no answer within 60 us to a frame cut %s at %0t", port_name(p), place ? "later" : "after SOF", $time);
+          end
+          // take the far end off the link and reset the port to go on
+          link_enable[p] = 1'b0;
+          phy_ready[p]   = 1'b0;
+          idle(100);
+          phy_ready[p]   = 1'b1;
+          idle(100);
+          link_enable[p] = 1'b1;
+          idle(200);
+          continue;
+        end
+        errors[place] += (answer == 1);
+        if (p == 4) begin
+          read_register(4'hF, 16'd132, value, answered);
+        end else begin
+          read_register(4'(p), 16'd1, value, answered);
+        end
+        flagged[place] += (answered && value[25]);
+        if (p == 4) begin
+          write_register(4'hF, 16'd132, 32'hFFFF_FFFF);
+        end else begin
+          write_register(4'(p), 16'd1, 32'hFFFF_FFFF);
+        end
+        idle(100);
+      end
+      $display("%s: %0d of %0d cut frames answered R_ERR so far, %0d never answered",
+               port_name(p), errors[0] + errors[1], trials[0] + trials[1], hangs[0] + hangs[1]);
+    end
+    for (int place = 0; place < 2; place++) begin
+      string where;
+      where = place ? "later in the frame" : "right after SOF";
+      check(hangs[place] == 0 && errors[place] == trials[place],
+            $sformatf("frame cut by DMAT %s answered R_ERR (%0d of %0d, %0d never answered; Interface, Answers and refusals)",
+                      where, errors[place], trials[place], hangs[place]));
+      check(flagged[place] == trials[place],
+            $sformatf("frame cut by DMAT %s sets SError bit 25 (%0d of %0d)", where, flagged[place], trials[place]));
+    end
+  endtask
+
+  // HOLD for 14 slots before the first FIS Dword, at every phase against the
+  // port's ALIGN pairs, and HOLD after three FIS Dwords for comparison
+  task automatic test_hold_after_sof();
+    dword_queue_t words;
+    int           destination;
+    int           prior;
+    int           ok_prior;
+    int           answered_ok;
+    int           delivered;
+    int           total;
+    int           target;
+    $display("-- HOLD right after SOF, HOLD to HOLDA in real time from the pins");
+    hold_watch   = 1'b1;
+    hold_trials  = '{0, 0};
+    hold_align_trials = '{0, 0};
+    hold_worst   = '{0.0, 0.0};
+    hold_missing = 0;
+    answered_ok  = 0;
+    delivered    = 0;
+    total        = 0;
+    for (int p = 0; p < 5; p++) begin
+      hold_port_worst[p] = 0.0;
+      for (int n = 0; n < 96; n++) begin
+        bit early;
+        early       = (n % 4 != 3);
+        destination = (p == 4) ? n % 4 : 4;
+        words       = (p == 4) ? register_h2d(destination, 8'hEC) : register_d2h(8'h50);
+        prior       = received_count(destination);
+        ok_prior      = answers_ok(p);
+        set_stream_gate(p, 1'b0);
+        send_stream(p, words, early ? 0 : 3, 14, n % 2, -1, 0);
+        for (int i = 0; i < 20000 && !stream_waiting(p); i++) begin
+          @(posedge core_clk);
+        end
+        // sweep the slots just before an ALIGN pair, then take any slot
+        target = (n < 72) ? 232 + n % 24 : $urandom() % 256;
+        for (int i = 0; i < 600 && align_count_now[p] != 8'(target); i++) begin
+          @(posedge tx_clk);
+        end
+        #($urandom() % 13);
+        set_stream_gate(p, 1'b1);
+        wait_answers(p, answers_ok(p) + answers_err(p) + 1, 20000);
+        wait_received(destination, prior + 1, 20000);
+        total++;
+        answered_ok += (answers_ok(p) == ok_prior + 1);
+        delivered   += (received_count(destination) == prior + 1
+                        && same_words(received_words(destination, prior), (p == 4) ? words : upstream_copy(words, p)));
+        idle($urandom() % 50);
+      end
+      $display("%s HOLD to HOLDA worst %.2f cycles", port_name(p), hold_port_worst[p]);
+    end
+    hold_watch = 1'b0;
+    $display("FIGURE core_hold_after_sof_cycles %.2f", hold_worst[0]);
+    $display("FIGURE core_hold_in_frame_cycles %.2f", hold_worst[1]);
+    check(answered_ok == total && delivered == total,
+          $sformatf("frames with HOLD are answered R_OK and delivered intact (%0d and %0d of %0d)", answered_ok, delivered, total));
+    check(hold_missing == 0 && hold_trials[0] > 0 && hold_worst[0] <= 10.0,
+          $sformatf("HOLD right after SOF answered with HOLDA within 10 transmit cycles (worst %.2f in %0d trials, %0d behind an ALIGN pair, %0d unanswered; requirements, Latency)",
+                    hold_worst[0], hold_trials[0], hold_align_trials[0], hold_missing));
+    check(hold_trials[1] > 0 && hold_worst[1] <= 10.0,
+          $sformatf("HOLD later in a frame answered with HOLDA within 10 transmit cycles (worst %.2f in %0d trials, %0d behind an ALIGN pair)",
+                    hold_worst[1], hold_trials[1], hold_align_trials[1]));
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -1005,6 +1249,8 @@ module core_unit_tb;
     gated_edges = 0;
     gated_off_edges = 0;
     seed        = 1;
+    hold_watch  = 1'b0;
+    hold_missing = 0;
     rst_n       = 1'b0;
     phy_ready   = '0;
     link_enable = '0;
@@ -1046,6 +1292,10 @@ module core_unit_tb;
     end
     if (only == "all" || only == "capture") begin
       test_capture();
+    end
+    if (only == "all" || only == "frame_start") begin
+      test_cut_frames();
+      test_hold_after_sof();
     end
 
     check(gray_jumps == 0 && gray_steps > 0,
