@@ -193,7 +193,8 @@ XMIT_READY     X_RDY               R_RDY (to XMIT_FRAME, or to XMIT_DONE with no
 XMIT_FRAME     the frame           EOF has left (to XMIT_WAIT)
 XMIT_WAIT      WTRM                R_OK, R_ERR, SYNC or WTRM (to XMIT_DONE)
 XMIT_DONE      SYNC                SYNC or X_RDY from the far end (to LINK_IDLE)
-RECV_READY     R_RDY               SOF or WTRM (R_IP, to RECV_FRAME); SYNC (LINK_IDLE)
+RECV_READY     R_RDY               SOF, DMAT, WTRM or the answer (R_IP, to RECV_FRAME); SYNC
+                                   (LINK_IDLE)
 RECV_FRAME     R_IP                WTRM (to RECV_WAIT); SYNC (LINK_IDLE)
 RECV_WAIT      R_IP                the answer is known (R_OK or R_ERR, to RECV_ANSWER); SYNC
                                    (LINK_IDLE)
@@ -245,8 +246,12 @@ An answer belongs to one frame. A frame is taken when its SOF reaches the
 receive front end while the port's receive window is open, that is, while
 the link control sends R_RDY in RECV_READY (Receive front end). The link
 control then sends R_OK or R_ERR only for that frame: the frame engine's
-check for a non-data FIS, or the destination's answer for a Data FIS. Every
-other frame that the far end sends, without the port's R_RDY, is not taken.
+check for a non-data FIS, or the destination's answer for a Data FIS. A SOF
+followed at once by DMAT or EOF can close the frame before the SOF passes
+the link control's filter, so the frame engine's answer can come while the
+link control is still in RECV_READY. It is kept there, and the DMAT or the
+answer ends RECV_READY as a SOF would. Every other frame that the far end
+sends, without the port's R_RDY, is not taken.
 It is not written into the receive buffer, is not forwarded, takes no
 descriptor entry, sets no SError bit and gets no answer, so no check result
 of it can stand for a later frame. The port sends SYNC to it, so the far end
