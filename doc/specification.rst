@@ -120,7 +120,9 @@ For a frame it reads the transmit buffer into a four-Dword queue, and sends
 SOF, the scrambled FIS and CRC Dwords, EOF and then WTRM. Inside a frame it
 sends HOLD while the buffer runs dry, and HOLDA in place of data while the
 far end sends HOLD. While the port receives, R_IP is replaced by HOLD while
-``hold_request`` is seen and by HOLDA while the far end sends HOLD.
+``hold_request`` is seen, and R_RDY or R_IP by HOLDA while the far end sends
+HOLD. R_RDY is included because a HOLD right after SOF arrives before the
+link control has turned R_RDY into R_IP.
 ``TX_DATA`` and ``TX_K`` come straight from the output register.
 
 A data frame's Dwords are freed as they leave. A non-data frame stays in the
@@ -1136,7 +1138,8 @@ HOLD to HOLDA
 From HOLD at a port's receive interface to HOLDA at its transmit interface
 takes at most 10 transmit-clock cycles, synchronizer included. The HOLD seen
 by the receive front end goes straight to the transmit back end through one
-two-stage synchronizer, not through the core.
+two-stage synchronizer, not through the core, and is answered from the first
+Dword after SOF, while the port still sends R_RDY.
 
 .. list-table::
    :header-rows: 1
@@ -1238,7 +1241,13 @@ after each frame, against the 166 of the budget. The gap of each write
 was 61.9 slots on average and 65 at worst in the third whole sign-off's
 bench check (commit 7ada331). Each run that exercises HOLD reports the
 worst HOLD to HOLDA latency (``FIGURE hold_latency_cycles``), counted by the
-link model in whole transmit-clock cycles.
+link model in whole transmit-clock cycles. That model never sends HOLD right
+after SOF. The core unit bench (``make unit-core UNIT_CORE_TEST=frame_start``)
+measures the latency in real time, from the first HOLD Dword at the receive
+pins to the first HOLDA in the transmit register, with HOLD right after SOF
+and later in the frame, at each of the 24 slots before an ALIGN pair and at
+random slots, and on five receive clocks of different offsets (``FIGURE
+core_hold_after_sof_cycles``).
 
 Link turnaround
 ~~~~~~~~~~~~~~~
@@ -1534,9 +1543,14 @@ the RTL; its gatesim check ran them on the routed netlist as well.
      - 7 cycles
      - bench run ``hold``, 431 HOLDs on five links, 60 of them against an
        ALIGN pair
+   * - HOLD to HOLDA, core in real time from the pins
+     - 10 cycles or less
+     - 6.99 cycles
+     - ``make unit-core UNIT_CORE_TEST=frame_start``, 480 HOLDs on five
+       ports, 360 of them right after SOF, 104 behind an ALIGN pair
    * - HOLD to HOLDA, edge units alone
      - 10 cycles or less
-     - 6.39 cycles
+     - 6.55 cycles
      - ``make unit-edges``, 48 trials, 22 of them behind an ALIGN pair
    * - turnaround to SYNC
      - 10 transmit cycles or less
