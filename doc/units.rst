@@ -453,9 +453,9 @@ frees it and pops its marker, resend rewinds to its first Dword.
 Edge to edge, inside a port: ``rx_front_end`` drives ``far_hold`` (the far
 end sends HOLD inside our frame) and ``hold_request`` (the receive buffer
 is above its high-water mark), both registers; ``tx_back_end`` takes each
-through one two-stage ``synchronizer``, sends HOLDA in place of data while
-``far_hold`` is seen, and HOLD in place of R_IP while ``hold_request`` is
-seen.
+through one two-stage ``synchronizer``, sends HOLDA in place of data, R_RDY
+or R_IP while ``far_hold`` is seen, and HOLD in place of R_IP while
+``hold_request`` is seen, which takes precedence over HOLDA.
 
 A Data FIS asks for its destination link through the port's ``pm_port``
 pins below, all on ``clk_core``. The switch registers each input before it
