@@ -992,6 +992,246 @@ module core_unit_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Port resets
+  // ---------------------------------------------------------------------
+
+  // Delay drive 0's crossings from the core into its edge domains by
+  // CROSSING_DELAY, inside the bound of the crossing constraints (7.27 ns),
+  // as wires that the layout may leave that long.
+  localparam realtime CROSSING_DELAY = 7.0;
+
+  bit          crossing_late;
+  logic [8:0]  tx_wr_ptr_late;
+  logic [2:0]  tx_mark_wr_late;
+  logic [3:0]  tx_cmd_late;
+  logic        tx_ack_toggle_late;
+  logic        tx_ack_retry_late;
+  logic [8:0]  rx_rd_ptr_late;
+  logic [2:0]  rx_mark_rd_late;
+  logic        receive_open_late;
+  int          late_differs;
+
+  always @(dut.g_port[0].u_port.u_frame_engine.tx_wr_ptr_gray)
+    tx_wr_ptr_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_frame_engine.tx_wr_ptr_gray;
+  always @(dut.g_port[0].u_port.u_frame_engine.tx_mark_wr_gray)
+    tx_mark_wr_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_frame_engine.tx_mark_wr_gray;
+  always @(dut.g_port[0].u_port.u_link_control.tx_cmd)
+    tx_cmd_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_link_control.tx_cmd;
+  always @(dut.g_port[0].u_port.u_link_control.tx_ack_toggle)
+    tx_ack_toggle_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_link_control.tx_ack_toggle;
+  always @(dut.g_port[0].u_port.u_link_control.tx_ack_retry)
+    tx_ack_retry_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_link_control.tx_ack_retry;
+  always @(dut.g_port[0].u_port.u_frame_engine.rx_rd_ptr_gray)
+    rx_rd_ptr_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_frame_engine.rx_rd_ptr_gray;
+  always @(dut.g_port[0].u_port.u_frame_engine.rx_mark_rd_gray)
+    rx_mark_rd_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_frame_engine.rx_mark_rd_gray;
+  always @(dut.g_port[0].u_port.u_link_control.receive_open)
+    receive_open_late <= #(CROSSING_DELAY) dut.g_port[0].u_port.u_link_control.receive_open;
+
+  // count edges at which the back end's pointer input lags the frame engine's register
+  always @(posedge tx_clk) begin
+    if (crossing_late && dut.g_port[0].u_port.u_tx_back_end.tx_wr_ptr_gray != dut.g_port[0].u_port.u_frame_engine.tx_wr_ptr_gray) begin
+      late_differs++;
+    end
+  end
+
+  // Force again at each change, since a force takes the value of its
+  // expression when it is made.
+  always @(crossing_late or tx_wr_ptr_late) if (crossing_late) force dut.g_port[0].u_port.u_tx_back_end.tx_wr_ptr_gray = tx_wr_ptr_late;
+  always @(crossing_late or tx_mark_wr_late) if (crossing_late) force dut.g_port[0].u_port.u_tx_back_end.tx_mark_wr_gray = tx_mark_wr_late;
+  always @(crossing_late or tx_cmd_late) if (crossing_late) force dut.g_port[0].u_port.u_tx_back_end.tx_cmd = tx_cmd_late;
+  always @(crossing_late or tx_ack_toggle_late) if (crossing_late) force dut.g_port[0].u_port.u_tx_back_end.tx_ack_toggle = tx_ack_toggle_late;
+  always @(crossing_late or tx_ack_retry_late) if (crossing_late) force dut.g_port[0].u_port.u_tx_back_end.tx_ack_retry = tx_ack_retry_late;
+  always @(crossing_late or rx_rd_ptr_late) if (crossing_late) force dut.g_port[0].u_port.u_rx_front_end.rx_rd_ptr_gray = rx_rd_ptr_late;
+  always @(crossing_late or rx_mark_rd_late) if (crossing_late) force dut.g_port[0].u_port.u_rx_front_end.rx_mark_rd_gray = rx_mark_rd_late;
+  always @(crossing_late or receive_open_late) if (crossing_late) force dut.g_port[0].u_port.u_rx_front_end.receive_open = receive_open_late;
+
+  task automatic crossings_late(input bit late);
+    crossing_late = late;
+    if (!late) begin
+      release dut.g_port[0].u_port.u_tx_back_end.tx_wr_ptr_gray;
+      release dut.g_port[0].u_port.u_tx_back_end.tx_mark_wr_gray;
+      release dut.g_port[0].u_port.u_tx_back_end.tx_cmd;
+      release dut.g_port[0].u_port.u_tx_back_end.tx_ack_toggle;
+      release dut.g_port[0].u_port.u_tx_back_end.tx_ack_retry;
+      release dut.g_port[0].u_port.u_rx_front_end.rx_rd_ptr_gray;
+      release dut.g_port[0].u_port.u_rx_front_end.rx_mark_rd_gray;
+      release dut.g_port[0].u_port.u_rx_front_end.receive_open;
+    end
+  endtask
+
+  // A drive FIS answered R_OK waits in drive 0's receive buffer behind a
+  // full host transmit buffer when drive 0's READY drops.
+  task automatic test_lost_up();
+    dword_queue_t words;
+    logic [31:0] value;
+    bit answered;
+    int host_before;
+    int drive_ok;
+    $display("-- drive 0 READY drop with its FIS answered R_OK and held for the host");
+    link_enable[4] = 1'b0;
+    host_before    = received_count(4);
+    for (int n = 0; n < 4; n++) begin
+      send(1 + n % 3, register_d2h(8'h50 + 8'(n)), 1'b0);
+    end
+    idle(3000);
+    drive_ok = answers_ok(0);
+    words    = register_d2h(8'h5A);
+    send(0, words, 1'b0);
+    for (int i = 0; i < 20000 && answers_ok(0) == drive_ok; i++) begin
+      @(posedge core_clk);
+    end
+    check(answers_ok(0) == drive_ok + 1, "drive 0 FIS answered R_OK while the host transmit buffer is full");
+    #500ns;
+    phy_ready[0] = 1'b0;
+    #2ns;
+    phy_ready[0] = 1'b1;
+    idle(200);
+    link_enable[4] = 1'b1;
+    wait_received(4, host_before + 4, 40000);
+    idle(3000);
+    $display("host received %0d FISes after the drop", received_count(4) - host_before);
+    read_register(4'd0, 16'd1, value, answered);
+    check(answered && value == 32'h0000_0100, $sformatf("drive 0 SError reads bit 8 (T) for its dropped FIS (%08x)", value));
+    read_register(4'hF, 16'd32, value, answered);
+    check(answered && value[0], $sformatf("GSCR error info shows drive 0 (%08x)", value));
+    write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+    read_register(4'd0, 16'd1, value, answered);
+    check(answered && value == 32'h0, $sformatf("drive 0 SError clears (%08x)", value));
+  endtask
+
+  // A host FIS answered R_OK waits in drive 0's transmit buffer while the
+  // drive answers no X_RDY, and drive 0's READY drops.
+  task automatic test_lost_down();
+    logic [31:0] value;
+    bit answered;
+    int prior;
+    int host_ok;
+    $display("-- drive 0 READY drop with a host FIS answered R_OK and held for the drive");
+    link_enable[0] = 1'b0;
+    prior   = received_count(0);
+    host_ok = answers_ok(4);
+    send(4, register_h2d(0, 8'hEC), 1'b0);
+    wait_answers(4, answers_ok(4) + answers_err(4) + 1, 20000);
+    check(answers_ok(4) == host_ok + 1, "host FIS for drive 0 answered R_OK while drive 0 answers no X_RDY");
+    #500ns;
+    phy_ready[0] = 1'b0;
+    #2ns;
+    phy_ready[0] = 1'b1;
+    idle(200);
+    link_enable[0] = 1'b1;
+    idle(3000);
+    check(received_count(0) == prior, $sformatf("the dropped FIS never reaches drive 0 (%0d)", received_count(0) - prior));
+    read_register(4'd0, 16'd1, value, answered);
+    check(answered && value == 32'h0000_0100, $sformatf("drive 0 SError reads bit 8 (T) for the dropped host FIS (%08x)", value));
+    write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+  endtask
+
+  // A host READY drop at each point of the R_IP after a good drive FIS. The
+  // drive port must not take the marker that its receive reset clears.
+  task automatic test_marker_reset();
+    logic [31:0] value;
+    bit answered;
+    int steps;
+    int bad_bits;
+    int silent;
+    int over;
+    int prior;
+    int drive_ok;
+    bit lost;
+    realtime offset;
+    realtime drop;
+    $display("-- host READY drop during drive 0's R_IP after a good FIS");
+    steps    = 64;
+    bad_bits = 0;
+    silent   = 0;
+    over     = 0;
+    for (int step = 0; step < steps; step++) begin
+      offset   = 1.9ns * step;
+      drop     = 1ns * (3 + (step * 37) % 98);
+      prior    = received_count(4);
+      drive_ok = answers_ok(0);
+      send(0, register_d2h(8'h60 + 8'(step % 16)), 1'b0);
+      for (int i = 0; i < 20000 && u_drive0.state != u_drive0.SEND_WAIT; i++) begin
+        @(posedge rx_clk[0]);
+      end
+      #(offset);
+      phy_ready[4] = 1'b0;
+      #(drop);
+      phy_ready[4] = 1'b1;
+      idle(600);
+      read_register(4'd0, 16'd1, value, answered);
+      lost = (answers_ok(0) > drive_ok) && (received_count(4) == prior);
+      if (!answered || value[21] || value[25]) begin
+        bad_bits++;
+        if (bad_bits <= 5) begin
+          $display("offset %0.1f ns, drop %0.0f ns: drive 0 SError %08x", offset, drop, value);
+        end
+      end
+      if (lost && !value[8]) begin
+        silent++;
+      end
+      if (!lost && value[8]) begin
+        over++;
+      end
+      if (value != 0) begin
+        write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+      end
+    end
+    $display("FIGURE resets_marker_bit8_without_loss %0d of %0d", over, steps);
+    check(bad_bits == 0, $sformatf("drive 0 SError bits 21 and 25 stay clear after a host READY drop during its R_IP (%0d of %0d set)", bad_bits, steps));
+    check(silent == 0, $sformatf("every drive 0 FIS answered R_OK and dropped by the drop sets bit 8 (%0d silent of %0d)", silent, steps));
+  endtask
+
+  // Short READY drops of drive 0 after frames have moved its transmit
+  // pointers, with the crossings into its edge domains delayed.
+  task automatic test_pointer_reset();
+    dword_queue_t words;
+    int steps;
+    int whole;
+    int prior;
+    realtime drop;
+    realtime early;
+    $display("-- drive 0 READY drops of 1 to 1.5 ns with crossings delayed by %0.1f ns", CROSSING_DELAY);
+    steps        = 36;
+    whole        = 0;
+    late_differs = 0;
+    crossings_late(1'b1);
+    for (int step = 0; step < steps; step++) begin
+      prior = received_count(0);
+      for (int n = 0; n < 1 + step % 3; n++) begin
+        send(4, register_h2d(0, 8'hB0 + 8'(n)), 1'b0);
+      end
+      wait_received(0, prior + 1 + step % 3, 20000);
+      idle(100);
+
+      // end the drop just before a transmit clock edge, at six phases of the core clock
+      drop  = (step % 2 == 0) ? 1.0ns : 1.5ns;
+      early = 0.1ns + 0.3ns * ((step / 2) % 3);
+      @(posedge tx_clk);
+      #(13.333ns * (step / 6) + 13.333ns - early - drop);
+      phy_ready[0] = 1'b0;
+      #(drop);
+      phy_ready[0] = 1'b1;
+      idle(100);
+      prior = received_count(0);
+      words = register_h2d(0, 8'hEC);
+      send(4, words, 1'b0);
+      wait_received(0, prior + 1, 20000);
+      if (received_count(0) >= prior + 1 && same_words(received_words(0, prior), words) && received_crc_ok(0, prior)) begin
+        whole++;
+      end else if (step - whole < 4) begin
+        $display("step %0d: drive 0's first FIS after the drop arrives damaged (%0d received, CRC %0d)",
+                 step, received_count(0) - prior, received_crc_ok(0, prior));
+      end
+      idle(200);
+    end
+    crossings_late(1'b0);
+    check(late_differs > 0, $sformatf("the delay reaches drive 0's transmit pointer input (%0d late edges)", late_differs));
+    check(whole == steps, $sformatf("drive 0's first FIS after each drop goes out whole (%0d of %0d)", whole, steps));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
 
@@ -1046,6 +1286,12 @@ module core_unit_tb;
     end
     if (only == "all" || only == "capture") begin
       test_capture();
+    end
+    if (only == "all" || only == "resets") begin
+      test_lost_up();
+      test_lost_down();
+      test_marker_reset();
+      test_pointer_reset();
     end
 
     check(gray_jumps == 0 && gray_steps > 0,
