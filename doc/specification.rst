@@ -372,7 +372,11 @@ counts as R_ERR.
 
 After the retry limit of R_ERR answers the FIS is dropped and the loss is
 recorded in the SError of the link that failed to deliver it, which for a
-FIS to the host is the host link SError. The limit and the registers are
+FIS to the host is the host link SError. A port link reset drops the FISes
+that the port holds, and a FIS among them that was answered R_OK sets
+SError bit 8 (T) of that port (Interface, Resets). The frame engine marks a
+queued FIS as answered when the link control commands R_OK for it, and the
+link control counts the answered FISes in the transmit buffer. The limit and the registers are
 given in the Interface document, section Retries. A lost X_RDY collision
 never counts against the limit, and the FIS is offered again until it is
 delivered or the port is reset.
@@ -689,6 +693,33 @@ switch sees the port down before the port's logic runs again. ``port_up``
 rises four core cycles after the later of the two edge domains leaves reset,
 so the core hands the port no frame and takes none from it until the logic
 behind the port runs again. ``port_up`` changes only on ``clk_core`` edges.
+
+The edge domains clear their crossing registers at once, while the port's
+core logic is cleared by ``port_up`` up to 29.1 ns after the drop, so the
+port's core link reset (the output of its ``clk_core`` reset synchronizer,
+which falls with either edge domain's reset) guards the crossings in both
+directions:
+
+- The registers that the core publishes to the edge domains (the transmit
+  write and marker write pointers, the receive read and marker read
+  pointers, and the receive window ``receive_open``) take it as an
+  asynchronous reset. They read zero from the reset on, and an edge domain
+  samples them first two clock periods of its own after ``READY`` rises,
+  far beyond the 7.27 ns crossing bound.
+- While it is low the frame engine takes no marker, header or Dword from
+  the receive side and reports no transmit buffer room, and the link
+  control takes no sent event. The receive marker entries have no reset,
+  so a marker taken in the cycle in which it falls is the frame's own.
+- ``tx_cmd`` is cleared only with ``port_up``, by 36.4 ns after the drop
+  with the crossing bound, and the transmit domain's second sample after
+  its reset comes at 41.0 ns at the earliest. A stale command is thus seen
+  at most once, and two equal samples are needed to take it. The answer
+  toggle and its retry flag are read only while a frame waits for its
+  answer, which no frame does after a reset.
+- ``rx_prim``, cleared by a receive reset, passes two synchronizer stages
+  and two equal samples, so the link control could act on it at the fifth
+  core edge after the reset at the earliest, after ``port_up`` has cleared
+  it.
 
 A drop shorter than the minimum pulse width of the reset synchronizers'
 clear pins may reset one domain and not the other. The kit's Liberty gives

@@ -178,7 +178,7 @@ module core_unit_tb;
     logic       rx_reset;
     logic       tx_reset;
 
-    assign core_reset = !dut.core_rst_n || dut.g_port[p].u_port.port_reset || test_mode;
+    assign core_reset = !dut.core_rst_n || !dut.core_link_rst_n[p] || dut.g_port[p].u_port.port_reset || test_mode;
     assign rx_reset   = !dut.rx_rst_n[p] || test_mode;
     assign tx_reset   = !dut.tx_rst_n[p] || test_mode;
 
@@ -1139,6 +1139,8 @@ module core_unit_tb;
     int prior;
     int drive_ok;
     bit lost;
+    bit delivered;
+    dword_queue_t words;
     realtime offset;
     realtime drop;
     $display("-- host READY drop during drive 0's R_IP after a good FIS");
@@ -1151,7 +1153,8 @@ module core_unit_tb;
       drop     = 1ns * (3 + (step * 37) % 98);
       prior    = received_count(4);
       drive_ok = answers_ok(0);
-      send(0, register_d2h(8'h60 + 8'(step % 16)), 1'b0);
+      words    = register_d2h(8'h60 + 8'(step % 16));
+      send(0, words, 1'b0);
       for (int i = 0; i < 20000 && u_drive0.state != u_drive0.SEND_WAIT; i++) begin
         @(posedge rx_clk[0]);
       end
@@ -1161,7 +1164,11 @@ module core_unit_tb;
       phy_ready[4] = 1'b1;
       idle(600);
       read_register(4'd0, 16'd1, value, answered);
-      lost = (answers_ok(0) > drive_ok) && (received_count(4) == prior);
+      delivered = 1'b0;
+      for (int n = prior; n < received_count(4); n++) begin
+        delivered |= same_words(received_words(4, n), upstream_copy(words, 0)) && received_crc_ok(4, n);
+      end
+      lost = (answers_ok(0) > drive_ok) && !delivered;
       if (!answered || value[21] || value[25]) begin
         bad_bits++;
         if (bad_bits <= 5) begin
@@ -1178,7 +1185,8 @@ module core_unit_tb;
         write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
       end
     end
-    $display("FIGURE resets_marker_bit8_without_loss %0d of %0d", over, steps);
+    // A reset while R_OK still crosses to the transmit domain sets bit 8 though the drive never sees the R_OK
+    $display("FIGURE resets_bit8_without_loss %0d of %0d", over, steps);
     check(bad_bits == 0, $sformatf("drive 0 SError bits 21 and 25 stay clear after a host READY drop during its R_IP (%0d of %0d set)", bad_bits, steps));
     check(silent == 0, $sformatf("every drive 0 FIS answered R_OK and dropped by the drop sets bit 8 (%0d silent of %0d)", silent, steps));
   endtask
