@@ -222,11 +222,12 @@ it stops waiting for one, so a request that it has withdrawn is never seen
 as standing. ``data_request`` leaves a switch register and reaches the link
 control in the same cycle, and ``data_grant`` leaves a link control register
 and is registered again at the switch's input, so a grant given while the
-request stood reaches the switch's decision two cycles later. The hold
-watchdog's window under Budgets (four cycles) covers that, and it is the
-only time in which the switch still takes a grant for a request that it has
-dropped. On the host port, a frame stored in the transmit buffer goes before
-a Data FIS request that stands at the same R_RDY.
+request stood reaches the switch's decision two cycles later. The switch
+therefore still takes a grant for four cycles after it drops a request, in
+two cases only: the hold watchdog under Budgets, and a drive Data FIS whose
+drive port goes down while it asks for the host link (Switch). On the host
+port, a frame stored in the transmit buffer goes before a Data FIS request
+that stands at the same R_RDY.
 
 When R_RDY comes after the request has fallen and no stored frame waits (the
 late R_RDY case), or when nothing is left to send, the link control gives no
@@ -312,6 +313,13 @@ answers for the host transmit buffer, round robin in the order 0, 1, 2, 3,
 answer is eligible while the host transmit buffer has room and is idle. A
 Data FIS is eligible at once and asks the host link control for the link
 (UP_REQUEST) before it streams.
+
+A request in UP_REQUEST belongs to the frame that was at the head of the
+drive port when it began. Once that port has been down in any cycle since,
+the switch drops ``data_request`` for good, even if the port is up again
+with a new frame at its head. A grant that still comes in the next four
+cycles gets an empty frame with an inverted CRC, whose answer is
+discarded. The port's next frame is then arbitrated afresh.
 
 Answers to Data FISes come back from the destination's link control and are
 passed to the source's link control, which sends them on its link.

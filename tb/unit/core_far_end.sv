@@ -89,6 +89,7 @@ module core_far_end #(
   int     answers_ok;
   int     answers_err;
   int     force_errors;
+  int     force_data_errors;
   int     frames_aborted;
 
   // slot counts on each direction, for throughput
@@ -128,6 +129,7 @@ module core_far_end #(
     answers_ok   = 0;
     answers_err  = 0;
     force_errors = 0;
+    force_data_errors = 0;
     frames_aborted = 0;
     measure      = 1'b0;
     send_slots   = 0;
@@ -331,6 +333,11 @@ module core_far_end #(
             answer_ok = received[$].crc_ok;
             if (force_errors > 0) begin
               force_errors--;
+              answer_ok = 1'b0;
+            end
+            // answer R_ERR to a Data FIS alone
+            if (force_data_errors > 0 && received[$].words.size() > 0 && received[$].words[0][7:0] == 8'h46) begin
+              force_data_errors--;
               answer_ok = 1'b0;
             end
             state = TAKE_ANSWER;

@@ -991,6 +991,86 @@ module core_unit_tb;
           "drive 0 takes a FIS after test mode and a reset");
   endtask
 
+  // non-data FIS of a given length and type
+  function automatic dword_queue_t short_fis(input int port, input int length, input logic [7:0] kind);
+    dword_queue_t words;
+    words.push_back({16'h0000, 4'h0, 4'(port), kind});
+    for (int i = 1; i < length; i++) begin
+      words.push_back($urandom(seed));
+    end
+    seed++;
+    return words;
+  endfunction
+
+  // A drive Data FIS asks for the host link, and its drive port is reset
+  // for 10 ns before the grant. The port's next head must not take the grant.
+  task automatic test_request_source_reset();
+    dword_queue_t status;
+    dword_queue_t words;
+    int  host_before;
+    int  drive_err;
+    int  drive_answers;
+    int  host_seen;
+    bit  raised;
+    bit  answered;
+    $display("-- drive 0 reset while its Data FIS asks for the host link");
+    link_enable[4] = 1'b0;
+    idle(200);
+    host_before = received_count(4);
+
+    // drive 0's Data FIS waits for the host, which answers no X_RDY
+    send(0, data_fis(0, 50), 1'b0);
+    raised = 1'b0;
+    for (int i = 0; i < 20000 && !raised; i++) begin
+      @(posedge core_clk);
+      raised = dut.u_switch.up_state == dut.u_switch.UP_REQUEST && dut.g_port[4].u_port.tx_cmd == pm_pkg::TX_X_RDY;
+    end
+    check(raised, "host port raises X_RDY for drive 0's Data FIS");
+
+    // drop drive 0's READY for 10 ns
+    phy_ready[0] = 1'b0;
+    #10;
+    phy_ready[0] = 1'b1;
+    #2500;
+
+    // a non-data FIS and a Data FIS, each answered R_ERR once by the host
+    status = short_fis(0, 4, 8'h34);
+    words  = data_fis(0, 400);
+    send(0, status, 1'b0);
+    send(0, words, 1'b0);
+    for (int i = 0; i < 20000 && !(u_drive0.state == u_drive0.SEND_FRAME && u_drive0.sending.words.size() == 400); i++) begin
+      @(posedge core_clk);
+    end
+    #1500;
+    u_host.force_errors      = 1;
+    u_host.force_data_errors = 1;
+    link_enable[4] = 1'b1;
+
+    // drive 0's answer to its Data FIS, and what the host had by then
+    for (int i = 0; i < 40000 && !(u_drive0.state == u_drive0.SEND_WAIT && u_drive0.sending.words.size() == 400); i++) begin
+      @(posedge core_clk);
+    end
+    drive_answers = answers_ok(0) + answers_err(0);
+    drive_err     = answers_err(0);
+    for (int i = 0; i < 40000 && answers_ok(0) + answers_err(0) == drive_answers; i++) begin
+      @(posedge core_clk);
+    end
+    answered  = answers_ok(0) + answers_err(0) == drive_answers + 1;
+    host_seen = received_count(4) - host_before;
+    wait_received(4, host_before + 3, 20000);
+    idle(2000);
+    $display("drive 0 answered with %0d frames at the host, %0d in all", host_seen, received_count(4) - host_before);
+    check(received_count(4) == host_before + 3
+          && same_words(received_words(4, host_before), upstream_copy(status, 0)) && received_crc_ok(4, host_before)
+          && same_words(received_words(4, host_before + 1), upstream_copy(status, 0)) && received_crc_ok(4, host_before + 1),
+          "drive 0's non-data FIS goes up as a stored FIS, sent again after the host's R_ERR");
+    check(received_count(4) == host_before + 3 && same_words(received_words(4, host_before + 2), upstream_copy(words, 0))
+          && received_crc_ok(4, host_before + 2), "host receives drive 0's Data FIS whole after it");
+    check(answered && answers_err(0) == drive_err + 1 && host_seen == 3,
+          "drive 0 gets the host's own R_ERR to its Data FIS, after the host has it");
+    u_host.force_data_errors = 0;
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -1043,6 +1123,9 @@ module core_unit_tb;
     if (only == "all" || only == "throughput") begin
       test_throughput_down();
       test_throughput_up();
+    end
+    if (only == "all" || only == "switch") begin
+      test_request_source_reset();
     end
     if (only == "all" || only == "capture") begin
       test_capture();
