@@ -759,7 +759,10 @@ reset, so their own rows apply while a clock has not started.
 A frame in flight when its port is reset fails at its other end as follows.
 A frame from the reset port is ended at its destination with an inverted CRC,
 so the destination answers R_ERR. If the destination link was granted but no
-Dword had arrived, an empty frame with an inverted CRC closes it. A Data FIS
+Dword had arrived, an empty frame with an inverted CRC closes it. The cut
+frame is sent once. A non-data FIS cut on its way into the host transmit
+buffer is stored there as a Data FIS, which is never sent again, and the
+switch asks the host link for it as for a Data FIS and discards the answer. A Data FIS
 to the reset drive port is drained and the host gets R_ERR. A Data FIS from
 the reset port gets no answer back, because its source is gone.
 

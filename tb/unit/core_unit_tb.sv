@@ -1071,6 +1071,69 @@ module core_unit_tb;
     u_host.force_data_errors = 0;
   endtask
 
+  // A drive port reset while its non-data FIS moves into the host transmit
+  // buffer. The cut frame must reach the host once, and no retry limit is hit.
+  task automatic test_cut_once();
+    dword_queue_t words;
+    int  host_before;
+    int  bad;
+    int  bad_most;
+    int  bad_all;
+    int  words_cut;
+    int  cut;
+    int  prior;
+    bit  moving;
+    bit  answered;
+    logic [31:0] value;
+    int  lengths[6] = '{3, 20, 50, 3, 20, 50};
+    $display("-- drive 1 reset while its non-data FIS moves to the host");
+    write_register(4'hF, 16'd132, 32'hFFFF_FFFF);
+    bad_most = 0;
+    bad_all  = 0;
+    cut      = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      host_before = received_count(4);
+      words = short_fis(0, 7, 8'h34);
+      send(1, words, 1'b0);
+      moving = 1'b0;
+      for (int i = 0; i < 20000 && !moving; i++) begin
+        @(posedge core_clk);
+        moving = dut.u_switch.up_state == dut.u_switch.UP_STREAM && dut.u_switch.up_drive == 2'd1;
+      end
+      repeat (2 * trial) @(posedge core_clk);
+      phy_ready[1] = 1'b0;
+      #(lengths[trial]);
+      phy_ready[1] = 1'b1;
+      idle(4000);
+      bad = 0;
+      words_cut = -1;
+      for (int n = host_before; n < received_count(4); n++) begin
+        bad += !received_crc_ok(4, n);
+        words_cut = received_words(4, n).size();
+      end
+      if (!(received_count(4) == host_before + 1 && received_crc_ok(4, host_before))) begin
+        cut++;
+      end
+      bad_most = (bad > bad_most) ? bad : bad_most;
+      bad_all += bad;
+      $display("trial %0d: READY low %0d ns %0d cycles into the move, %0d frames at the host, %0d with a bad CRC, %0d FIS Dwords in the last",
+               trial, lengths[trial], 2 * trial, received_count(4) - host_before, bad, words_cut);
+    end
+    check(cut > 0, $sformatf("resets cut the FIS in %0d of 6 trials", cut));
+    check(bad_most <= 1, $sformatf("host receives each cut frame at most once (%0d in all, at most %0d a trial)", bad_all, bad_most));
+    read_register(4'hF, 16'd132, value, answered);
+    check(answered && !value[9], $sformatf("host link SError has no bit 9 (%08x)", value));
+    write_register(4'hF, 16'd132, 32'hFFFF_FFFF);
+
+    // drive 1 sends again
+    prior = received_count(4);
+    words = register_d2h(8'h50);
+    send(1, words, 1'b0);
+    wait_received(4, prior + 1, 20000);
+    check(received_count(4) == prior + 1 && same_words(received_words(4, prior), upstream_copy(words, 1)) && received_crc_ok(4, prior),
+          "drive 1 works again after the resets");
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -1126,6 +1189,7 @@ module core_unit_tb;
     end
     if (only == "all" || only == "switch") begin
       test_request_source_reset();
+      test_cut_once();
     end
     if (only == "all" || only == "capture") begin
       test_capture();
