@@ -380,7 +380,9 @@ counts as R_ERR.
 
 After the retry limit of R_ERR answers the FIS is dropped and the loss is
 recorded in the SError of the link that failed to deliver it, which for a
-FIS to the host is the host link SError. The limit and the registers are
+FIS to the host is the host link SError. A host FIS that waits 65,536 core
+cycles for room in its drive's transmit buffer is dropped and recorded the
+same way (No head-of-line wait). The limit and the registers are
 given in the Interface document, section Retries. A lost X_RDY collision
 never counts against the limit, and the FIS is offered again until it is
 delivered or the port is reset.
@@ -508,6 +510,13 @@ once its transmit buffer is full, that is above 224 Dwords or with four
 frames waiting. A host Data FIS waits at the head of the host receive buffer
 while its drive link sends the FISes queued before it, and a port-15 request
 waits for the answer to the previous one.
+
+The hold watchdog bounds both waits at the head. A host non-data FIS that
+has waited 65,536 core cycles for room is drained, and SError bit 9 (C) is
+set in the drive's PSCR, because the FIS was answered R_OK when it arrived.
+A drive that stops answering X_RDY therefore holds port 15 and the other
+drives for at most one watchdog period for each FIS queued for it, and the
+host can then reset that drive's link through its SControl.
 
 X_RDY collisions
 ~~~~~~~~~~~~~~~~
@@ -1377,6 +1386,15 @@ When the watchdog expires, the switch withdraws ``data_request`` and still
 takes a grant for four more core cycles, because the drive port may have
 answered R_RDY just before. The Data FIS is sent if a grant comes in those
 cycles, and ended with R_ERR and SError P otherwise.
+
+The same count, 65,536 core cycles, bounds a host non-data FIS that waits
+at the head of the host receive buffer for room in its drive's transmit
+buffer (No head-of-line wait). Room comes once the FIS at the head of that
+buffer has been delivered or dropped, which takes at most its four sends and
+the drive's own FISes in between (the second row), 4 + 9 = 13 exchanges of
+the table above, or 22.2 us. The watchdog is 21 times that, so a drive that
+follows the protocol never meets it and the throughput figures are
+unchanged.
 
 Power virus
 ~~~~~~~~~~~

@@ -499,6 +499,11 @@ and otherwise drains the Data FIS with R_ERR to the host and pulses
 drive from it. The switch also drains the waiting Data FIS as soon as the
 drive port is no longer up, whatever its link control does.
 
+The same counter runs while a host non-data FIS for drive d waits in
+DOWN_IDLE for ``sink_room`` and not ``sink_busy`` of that drive. After
+65,536 cycles the switch drains the FIS and pulses ``room_timeout[d]`` for
+one cycle, from which ``pm_core`` sets SError bit 9 of that drive.
+
 Codes of ``rx_prim`` and ``tx_cmd``:
 
 ====  ===========  =========================================

@@ -1134,6 +1134,59 @@ module core_unit_tb;
           "drive 1 works again after the resets");
   endtask
 
+  // Drive 0 answers no X_RDY, and a host FIS for it waits for room at the
+  // head of the host receive buffer, ahead of a port-15 request and a FIS for
+  // drive 1. The wait is bounded by the hold watchdog's count.
+  task automatic test_stalled_drive();
+    dword_queue_t words;
+    int  host_before;
+    int  prior;
+    int  waited;
+    bit  full;
+    bit  answered;
+    logic [31:0] value;
+    $display("-- drive 0 answers no X_RDY, port 15 and drive 1 behind its FISes");
+    write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+    link_enable[0] = 1'b0;
+    for (int n = 0; n < 5; n++) begin
+      send(4, short_fis(0, 3, 8'h27), 1'b0);
+    end
+    idle(3000);
+    full = (tx_mark_wr_now[0] - tx_mark_rd_now[0] == 3'd4);
+    check(full, "four host FISes fill drive 0's transmit markers");
+
+    // SControl DET = 1 for drive 0, then a FIS for drive 1
+    host_before = received_count(4);
+    prior       = received_count(1);
+    words       = short_fis(1, 3, 8'h27);
+    send(4, control_request(8'hE8, 4'd0, 16'd2, 32'h1), 1'b0);
+    send(4, words, 1'b0);
+    waited = 0;
+    while (waited < 100000 && received_count(4) == host_before) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("port-15 answer after %0d core cycles", waited);
+    // the count began when the fifth FIS reached the head, 3,000 cycles before the request
+    check(received_count(4) == host_before + 1 && waited > 60000 && waited < 66000,
+          $sformatf("port-15 request answered once the hold watchdog's 65,536 cycles have run (%0d cycles after it)", waited));
+    wait_received(1, prior + 1, 20000);
+    check(received_count(1) == prior + 1 && same_words(received_words(1, prior), words), "FIS for drive 1 behind it delivered");
+    read_register(4'd0, 16'd1, value, answered);
+    check(answered && value[9], $sformatf("drive 0 SError records the dropped FIS in bit 9 (%08x)", value));
+
+    // release drive 0
+    write_register(4'd0, 16'd2, 32'h0);
+    link_enable[0] = 1'b1;
+    idle(2000);
+    write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+    prior = received_count(0);
+    words = register_h2d(0, 8'hEC);
+    send(4, words, 1'b0);
+    wait_received(0, prior + 1, 20000);
+    check(received_count(0) == prior + 1 && same_words(received_words(0, prior), words), "drive 0 takes a FIS after DET returns to 0");
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -1190,6 +1243,7 @@ module core_unit_tb;
     if (only == "all" || only == "switch") begin
       test_request_source_reset();
       test_cut_once();
+      test_stalled_drive();
     end
     if (only == "all" || only == "capture") begin
       test_capture();
