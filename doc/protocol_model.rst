@@ -284,7 +284,8 @@ holds one FIS instead of four. The watchdog's count is not modelled, only
 the cases in which it may expire. A drive that never answers the
 multiplier's X_RDY, the other case that the watchdog covers, is left out,
 because every drive end of the model answers X_RDY when it has no frame of
-its own to send.
+its own to send. So is the drop of a host non-data FIS that the watchdog
+ends while it waits for room at such a drive.
 
 What it found and what was decided
 ----------------------------------

@@ -380,9 +380,9 @@ counts as R_ERR.
 
 After the retry limit of R_ERR answers the FIS is dropped and the loss is
 recorded in the SError of the link that failed to deliver it, which for a
-FIS to the host is the host link SError. A host FIS that waits 65,536 core
-cycles for room in its drive's transmit buffer is dropped and recorded the
-same way (No head-of-line wait). The limit and the registers are
+FIS to the host is the host link SError. A host non-data FIS that waits
+65,536 core cycles for room in its drive's transmit buffer is dropped and
+recorded the same way (No head-of-line wait). The limit and the registers are
 given in the Interface document, section Retries. A lost X_RDY collision
 never counts against the limit, and the FIS is offered again until it is
 delivered or the port is reset.
@@ -771,9 +771,10 @@ so the destination answers R_ERR. If the destination link was granted but no
 Dword had arrived, an empty frame with an inverted CRC closes it. The cut
 frame is sent once. A non-data FIS cut on its way into the host transmit
 buffer is stored there as a Data FIS, which is never sent again, and the
-switch asks the host link for it as for a Data FIS and discards the answer. A Data FIS
-to the reset drive port is drained and the host gets R_ERR. A Data FIS from
-the reset port gets no answer back, because its source is gone.
+switch asks the host link for it as for a Data FIS and discards the answer.
+A Data FIS to the reset drive port is drained and the host gets R_ERR. A
+Data FIS from the reset port gets no answer back, because its source is
+gone.
 
 A host link reset resets every drive port, to keep any FIS received before
 a host COMRESET from reaching the host after it. It sends no COMRESET to the
