@@ -1071,6 +1071,52 @@ module core_unit_tb;
     u_host.force_data_errors = 0;
   endtask
 
+  // The same reset swept across the grant, with the host answering at once,
+  // so that some grants land in the four cycles after the request falls.
+  task automatic test_request_reset_sweep();
+    dword_queue_t status;
+    int  host_before;
+    int  orphans;
+    int  whole;
+    bit  asking;
+    $display("-- drive 0 reset swept across the host's R_RDY to its Data FIS");
+    orphans = 0;
+    whole   = 0;
+    for (int delay = 0; delay < 32; delay++) begin
+      send(0, data_fis(0, 50), 1'b0);
+      asking = 1'b0;
+      for (int i = 0; i < 20000 && !asking; i++) begin
+        @(posedge core_clk);
+        asking = dut.u_switch.up_state == dut.u_switch.UP_REQUEST;
+      end
+      repeat (delay) @(posedge core_clk);
+      phy_ready[0] = 1'b0;
+      #10;
+      phy_ready[0] = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        @(negedge core_clk);
+        orphans += dut.u_switch.up_grant_orphan;
+      end
+      idle(3000);
+      u_drive0.send_queue.delete();
+
+      // the port's next frame goes up as a stored FIS, sent again after R_ERR
+      host_before = received_count(4);
+      status      = short_fis(0, 4, 8'h34);
+      u_host.force_errors = 1;
+      send(0, status, 1'b0);
+      wait_received(4, host_before + 2, 20000);
+      idle(500);
+      whole += received_count(4) == host_before + 2
+               && same_words(received_words(4, host_before), upstream_copy(status, 0)) && received_crc_ok(4, host_before)
+               && same_words(received_words(4, host_before + 1), upstream_copy(status, 0)) && received_crc_ok(4, host_before + 1);
+      u_host.force_errors = 0;
+    end
+    $display("%0d of 32 grants closed with an empty frame", orphans);
+    check(whole == 32, $sformatf("drive 0's next FIS goes up as a stored FIS after each reset, sent again after R_ERR (%0d of 32)", whole));
+    check(orphans > 0, $sformatf("some grants land after the port went down (%0d of 32)", orphans));
+  endtask
+
   // A drive port reset while its non-data FIS moves into the host transmit
   // buffer. The cut frame must reach the host once, and no retry limit is hit.
   task automatic test_cut_once();
@@ -1242,6 +1288,7 @@ module core_unit_tb;
     end
     if (only == "all" || only == "switch") begin
       test_request_source_reset();
+      test_request_reset_sweep();
       test_cut_once();
       test_stalled_drive();
     end
