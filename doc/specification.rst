@@ -225,11 +225,12 @@ it stops waiting for one, so a request that it has withdrawn is never seen
 as standing. ``data_request`` leaves a switch register and reaches the link
 control in the same cycle, and ``data_grant`` leaves a link control register
 and is registered again at the switch's input, so a grant given while the
-request stood reaches the switch's decision two cycles later. The hold
-watchdog's window under Budgets (four cycles) covers that, and it is the
-only time in which the switch still takes a grant for a request that it has
-dropped. On the host port, a frame stored in the transmit buffer goes before
-a Data FIS request that stands at the same R_RDY.
+request stood reaches the switch's decision two cycles later. The switch
+therefore still takes a grant for four cycles after it drops a request, in
+two cases only: the hold watchdog under Budgets, and a drive Data FIS whose
+drive port goes down while it asks for the host link (Switch). On the host
+port, a frame stored in the transmit buffer goes before a Data FIS request
+that stands at the same R_RDY.
 
 When R_RDY comes after the request has fallen and no stored frame waits (the
 late R_RDY case), or when nothing is left to send, the link control gives no
@@ -320,6 +321,13 @@ answer is eligible while the host transmit buffer has room and is idle. A
 Data FIS is eligible at once and asks the host link control for the link
 (UP_REQUEST) before it streams.
 
+A request in UP_REQUEST belongs to the frame that was at the head of the
+drive port when it began. Once that port has been down in any cycle since,
+the switch drops ``data_request`` for good, even if the port is up again
+with a new frame at its head. A grant that still comes in the next four
+cycles gets an empty frame with an inverted CRC, whose answer is
+discarded. The port's next frame is then arbitrated afresh.
+
 Answers to Data FISes come back from the destination's link control and are
 passed to the source's link control, which sends them on its link.
 
@@ -383,10 +391,13 @@ FIS to the host is the host link SError. A port link reset drops the FISes
 that the port holds, and a FIS among them that was answered R_OK sets
 SError bit 8 (T) of that port (Interface, Resets). The frame engine marks a
 queued FIS as answered when the link control commands R_OK for it, and the
-link control counts the answered FISes in the transmit buffer. The limit and the registers are
-given in the Interface document, section Retries. A lost X_RDY collision
-never counts against the limit, and the FIS is offered again until it is
-delivered or the port is reset.
+link control counts the answered FISes in the transmit buffer. A host non-
+data FIS that waits 65,536 core cycles for room in its drive's transmit
+buffer is dropped and recorded in bit 9 of the drive's SError (No head-of-
+line wait). The limit and the registers are given in the Interface
+document, section Retries. A lost X_RDY collision never counts against the
+limit, and the FIS is offered again until it is delivered or the port is
+reset.
 
 A drive port holds up to ``DESCRIPTOR_DEPTH`` received FISes, for example
 status FISes from drives while the host link is busy, and one more in its
@@ -511,6 +522,13 @@ once its transmit buffer is full, that is above 224 Dwords or with four
 frames waiting. A host Data FIS waits at the head of the host receive buffer
 while its drive link sends the FISes queued before it, and a port-15 request
 waits for the answer to the previous one.
+
+The hold watchdog bounds both waits at the head. A host non-data FIS that
+has waited 65,536 core cycles for room is drained, and SError bit 9 (C) is
+set in the drive's PSCR, because the FIS was answered R_OK when it arrived.
+A drive that stops answering X_RDY therefore holds port 15 and the other
+drives for at most one watchdog period for each FIS queued for it, and the
+host can then reset that drive's link through its SControl.
 
 X_RDY collisions
 ~~~~~~~~~~~~~~~~
@@ -789,9 +807,13 @@ reset, so their own rows apply while a clock has not started.
 A frame in flight when its port is reset fails at its other end as follows.
 A frame from the reset port is ended at its destination with an inverted CRC,
 so the destination answers R_ERR. If the destination link was granted but no
-Dword had arrived, an empty frame with an inverted CRC closes it. A Data FIS
-to the reset drive port is drained and the host gets R_ERR. A Data FIS from
-the reset port gets no answer back, because its source is gone.
+Dword had arrived, an empty frame with an inverted CRC closes it. The cut
+frame is sent once. A non-data FIS cut on its way into the host transmit
+buffer is stored there as a Data FIS, which is never sent again, and the
+switch asks the host link for it as for a Data FIS and discards the answer.
+A Data FIS to the reset drive port is drained and the host gets R_ERR. A
+Data FIS from the reset port gets no answer back, because its source is
+gone.
 
 A host link reset resets every drive port, to keep any FIS received before
 a host COMRESET from reaching the host after it. It sends no COMRESET to the
@@ -1418,6 +1440,15 @@ When the watchdog expires, the switch withdraws ``data_request`` and still
 takes a grant for four more core cycles, because the drive port may have
 answered R_RDY just before. The Data FIS is sent if a grant comes in those
 cycles, and ended with R_ERR and SError P otherwise.
+
+The same count, 65,536 core cycles, bounds a host non-data FIS that waits
+at the head of the host receive buffer for room in its drive's transmit
+buffer (No head-of-line wait). Room comes once the FIS at the head of that
+buffer has been delivered or dropped, which takes at most its four sends and
+the drive's own FISes in between (the second row), 4 + 9 = 13 exchanges of
+the table above, or 22.2 us. The watchdog is 21 times that, so a drive that
+follows the protocol never meets it and the throughput figures are
+unchanged.
 
 Power virus
 ~~~~~~~~~~~

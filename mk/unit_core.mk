@@ -34,8 +34,8 @@ UNIT_CORE_MODELS := \
 	-v $(UNIT_CORE_CELLS)/sg13g2_udp.v \
 	-v $(UNIT_CORE_CELLS)/sg13g2_stdcell.v
 
-# run one group with UNIT_CORE_TEST=basic, errors, markers, throughput, capture,
-# frame_start or resets
+# run one group with UNIT_CORE_TEST=basic, errors, markers, throughput, switch,
+# capture, frame_start or resets
 UNIT_CORE_TEST ?= all
 
 .PHONY: unit-core

@@ -1577,6 +1577,248 @@ module core_unit_tb;
     check(whole == steps, $sformatf("drive 0's first FIS after each drop goes out whole (%0d of %0d)", whole, steps));
   endtask
 
+  // non-data FIS of a given length and type
+  function automatic dword_queue_t short_fis(input int port, input int length, input logic [7:0] kind);
+    dword_queue_t words;
+    words.push_back({16'h0000, 4'h0, 4'(port), kind});
+    for (int i = 1; i < length; i++) begin
+      words.push_back($urandom(seed));
+    end
+    seed++;
+    return words;
+  endfunction
+
+  // A drive Data FIS asks for the host link, and its drive port is reset
+  // for 10 ns before the grant. The port's next head must not take the grant.
+  task automatic test_request_source_reset();
+    dword_queue_t status;
+    dword_queue_t words;
+    int  host_before;
+    int  drive_err;
+    int  drive_answers;
+    int  host_seen;
+    bit  raised;
+    bit  answered;
+    $display("-- drive 0 reset while its Data FIS asks for the host link");
+    link_enable[4] = 1'b0;
+    idle(200);
+    host_before = received_count(4);
+
+    // drive 0's Data FIS waits for the host, which answers no X_RDY
+    send(0, data_fis(0, 50), 1'b0);
+    raised = 1'b0;
+    for (int i = 0; i < 20000 && !raised; i++) begin
+      @(posedge core_clk);
+      raised = dut.u_switch.up_state == dut.u_switch.UP_REQUEST && dut.g_port[4].u_port.tx_cmd == pm_pkg::TX_X_RDY;
+    end
+    check(raised, "host port raises X_RDY for drive 0's Data FIS");
+
+    // drop drive 0's READY for 10 ns
+    phy_ready[0] = 1'b0;
+    #10;
+    phy_ready[0] = 1'b1;
+    #2500;
+
+    // a non-data FIS and a Data FIS, each answered R_ERR once by the host
+    status = short_fis(0, 4, 8'h34);
+    words  = data_fis(0, 400);
+    send(0, status, 1'b0);
+    send(0, words, 1'b0);
+    for (int i = 0; i < 20000 && !(u_drive0.state == u_drive0.SEND_FRAME && u_drive0.sending.words.size() == 400); i++) begin
+      @(posedge core_clk);
+    end
+    #1500;
+    u_host.force_errors      = 1;
+    u_host.force_data_errors = 1;
+    link_enable[4] = 1'b1;
+
+    // drive 0's answer to its Data FIS, and what the host had by then
+    for (int i = 0; i < 40000 && !(u_drive0.state == u_drive0.SEND_WAIT && u_drive0.sending.words.size() == 400); i++) begin
+      @(posedge core_clk);
+    end
+    drive_answers = answers_ok(0) + answers_err(0);
+    drive_err     = answers_err(0);
+    for (int i = 0; i < 40000 && answers_ok(0) + answers_err(0) == drive_answers; i++) begin
+      @(posedge core_clk);
+    end
+    answered  = answers_ok(0) + answers_err(0) == drive_answers + 1;
+    host_seen = received_count(4) - host_before;
+    wait_received(4, host_before + 3, 20000);
+    idle(2000);
+    $display("drive 0 answered with %0d frames at the host, %0d in all", host_seen, received_count(4) - host_before);
+    check(received_count(4) == host_before + 3
+          && same_words(received_words(4, host_before), upstream_copy(status, 0)) && received_crc_ok(4, host_before)
+          && same_words(received_words(4, host_before + 1), upstream_copy(status, 0)) && received_crc_ok(4, host_before + 1),
+          "drive 0's non-data FIS goes up as a stored FIS, sent again after the host's R_ERR");
+    check(received_count(4) == host_before + 3 && same_words(received_words(4, host_before + 2), upstream_copy(words, 0))
+          && received_crc_ok(4, host_before + 2), "host receives drive 0's Data FIS whole after it");
+    check(answered && answers_err(0) == drive_err + 1 && host_seen == 3,
+          "drive 0 gets the host's own R_ERR to its Data FIS, after the host has it");
+    u_host.force_data_errors = 0;
+  endtask
+
+  // The same reset swept across the grant, with the host answering at once,
+  // so that some grants land in the four cycles after the request falls.
+  task automatic test_request_reset_sweep();
+    dword_queue_t status;
+    int  host_before;
+    int  orphans;
+    int  whole;
+    bit  asking;
+    $display("-- drive 0 reset swept across the host's R_RDY to its Data FIS");
+    orphans = 0;
+    whole   = 0;
+    for (int delay = 0; delay < 32; delay++) begin
+      send(0, data_fis(0, 50), 1'b0);
+      asking = 1'b0;
+      for (int i = 0; i < 20000 && !asking; i++) begin
+        @(posedge core_clk);
+        asking = dut.u_switch.up_state == dut.u_switch.UP_REQUEST;
+      end
+      repeat (delay) @(posedge core_clk);
+      phy_ready[0] = 1'b0;
+      #10;
+      phy_ready[0] = 1'b1;
+      for (int i = 0; i < 40; i++) begin
+        @(negedge core_clk);
+        orphans += dut.u_switch.up_grant_orphan;
+      end
+      idle(3000);
+      u_drive0.send_queue.delete();
+
+      // the port's next frame goes up as a stored FIS, sent again after R_ERR
+      host_before = received_count(4);
+      status      = short_fis(0, 4, 8'h34);
+      u_host.force_errors = 1;
+      send(0, status, 1'b0);
+      wait_received(4, host_before + 2, 20000);
+      idle(500);
+      whole += received_count(4) == host_before + 2
+               && same_words(received_words(4, host_before), upstream_copy(status, 0)) && received_crc_ok(4, host_before)
+               && same_words(received_words(4, host_before + 1), upstream_copy(status, 0)) && received_crc_ok(4, host_before + 1);
+      u_host.force_errors = 0;
+    end
+    $display("%0d of 32 grants closed with an empty frame", orphans);
+    check(whole == 32, $sformatf("drive 0's next FIS goes up as a stored FIS after each reset, sent again after R_ERR (%0d of 32)", whole));
+    check(orphans > 0, $sformatf("some grants land after the port went down (%0d of 32)", orphans));
+  endtask
+
+  // A drive port reset while its non-data FIS moves into the host transmit
+  // buffer. The cut frame must reach the host once, and no retry limit is hit.
+  task automatic test_cut_once();
+    dword_queue_t words;
+    int  host_before;
+    int  bad;
+    int  bad_most;
+    int  bad_all;
+    int  words_cut;
+    int  cut;
+    int  prior;
+    bit  moving;
+    bit  answered;
+    logic [31:0] value;
+    int  lengths[6] = '{3, 20, 50, 3, 20, 50};
+    $display("-- drive 1 reset while its non-data FIS moves to the host");
+    write_register(4'hF, 16'd132, 32'hFFFF_FFFF);
+    bad_most = 0;
+    bad_all  = 0;
+    cut      = 0;
+    for (int trial = 0; trial < 6; trial++) begin
+      host_before = received_count(4);
+      words = short_fis(0, 7, 8'h34);
+      send(1, words, 1'b0);
+      moving = 1'b0;
+      for (int i = 0; i < 20000 && !moving; i++) begin
+        @(posedge core_clk);
+        moving = dut.u_switch.up_state == dut.u_switch.UP_STREAM && dut.u_switch.up_drive == 2'd1;
+      end
+      repeat (2 * trial) @(posedge core_clk);
+      phy_ready[1] = 1'b0;
+      #(lengths[trial]);
+      phy_ready[1] = 1'b1;
+      idle(4000);
+      bad = 0;
+      words_cut = -1;
+      for (int n = host_before; n < received_count(4); n++) begin
+        bad += !received_crc_ok(4, n);
+        words_cut = received_words(4, n).size();
+      end
+      if (!(received_count(4) == host_before + 1 && received_crc_ok(4, host_before))) begin
+        cut++;
+      end
+      bad_most = (bad > bad_most) ? bad : bad_most;
+      bad_all += bad;
+      $display("trial %0d: READY low %0d ns %0d cycles into the move, %0d frames at the host, %0d with a bad CRC, %0d FIS Dwords in the last",
+               trial, lengths[trial], 2 * trial, received_count(4) - host_before, bad, words_cut);
+    end
+    check(cut > 0, $sformatf("resets cut the FIS in %0d of 6 trials", cut));
+    check(bad_most <= 1, $sformatf("host receives each cut frame at most once (%0d in all, at most %0d a trial)", bad_all, bad_most));
+    read_register(4'hF, 16'd132, value, answered);
+    check(answered && !value[9], $sformatf("host link SError has no bit 9 (%08x)", value));
+    write_register(4'hF, 16'd132, 32'hFFFF_FFFF);
+
+    // drive 1 sends again
+    prior = received_count(4);
+    words = register_d2h(8'h50);
+    send(1, words, 1'b0);
+    wait_received(4, prior + 1, 20000);
+    check(received_count(4) == prior + 1 && same_words(received_words(4, prior), upstream_copy(words, 1)) && received_crc_ok(4, prior),
+          "drive 1 works again after the resets");
+  endtask
+
+  // Drive 0 answers no X_RDY, and a host FIS for it waits for room at the
+  // head of the host receive buffer, ahead of a port-15 request and a FIS for
+  // drive 1. The wait is bounded by the hold watchdog's count.
+  task automatic test_stalled_drive();
+    dword_queue_t words;
+    int  host_before;
+    int  prior;
+    int  waited;
+    bit  full;
+    bit  answered;
+    logic [31:0] value;
+    $display("-- drive 0 answers no X_RDY, port 15 and drive 1 behind its FISes");
+    write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+    link_enable[0] = 1'b0;
+    for (int n = 0; n < 5; n++) begin
+      send(4, short_fis(0, 3, 8'h27), 1'b0);
+    end
+    idle(3000);
+    full = (tx_mark_wr_now[0] - tx_mark_rd_now[0] == 3'd4);
+    check(full, "four host FISes fill drive 0's transmit markers");
+
+    // SControl DET = 1 for drive 0, then a FIS for drive 1
+    host_before = received_count(4);
+    prior       = received_count(1);
+    words       = short_fis(1, 3, 8'h27);
+    send(4, control_request(8'hE8, 4'd0, 16'd2, 32'h1), 1'b0);
+    send(4, words, 1'b0);
+    waited = 0;
+    while (waited < 100000 && received_count(4) == host_before) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("port-15 answer after %0d core cycles", waited);
+    // the count began when the fifth FIS reached the head, 3,000 cycles before the request
+    check(received_count(4) == host_before + 1 && waited > 60000 && waited < 66000,
+          $sformatf("port-15 request answered once the hold watchdog's 65,536 cycles have run (%0d cycles after it)", waited));
+    wait_received(1, prior + 1, 20000);
+    check(received_count(1) == prior + 1 && same_words(received_words(1, prior), words), "FIS for drive 1 behind it delivered");
+    read_register(4'd0, 16'd1, value, answered);
+    check(answered && value[9], $sformatf("drive 0 SError records the dropped FIS in bit 9 (%08x)", value));
+
+    // release drive 0
+    write_register(4'd0, 16'd2, 32'h0);
+    link_enable[0] = 1'b1;
+    idle(2000);
+    write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+    prior = received_count(0);
+    words = register_h2d(0, 8'hEC);
+    send(4, words, 1'b0);
+    wait_received(0, prior + 1, 20000);
+    check(received_count(0) == prior + 1 && same_words(received_words(0, prior), words), "drive 0 takes a FIS after DET returns to 0");
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -1631,6 +1873,12 @@ module core_unit_tb;
     if (only == "all" || only == "throughput") begin
       test_throughput_down();
       test_throughput_up();
+    end
+    if (only == "all" || only == "switch") begin
+      test_request_source_reset();
+      test_request_reset_sweep();
+      test_cut_once();
+      test_stalled_drive();
     end
     if (only == "all" || only == "capture") begin
       test_capture();
