@@ -106,6 +106,15 @@ same port: ``far_hold`` while the far end sends HOLD, and ``hold_request``
 while the receive buffer is at or above its high-water mark (derived under
 Budgets).
 
+The input registers and the decoder's line state (the CONT flag, the
+in-frame flag, ``rx_prim`` and ``far_hold``) have a reset of their own,
+``line_rst_n``, which is asserted only while the port's ``READY`` is low or
+``bist_mode`` is high. A port link reset or ``rst_n`` leaves them running.
+The far end's link stays up through such a reset, and a far end that waits
+under CONT does not send its primitive again, so a decoder cleared by it
+would never see the X_RDY that stands on the line. The frame writes, the
+CRC and the markers stay in the port's receive reset.
+
 Transmit back end
 ~~~~~~~~~~~~~~~~~
 
@@ -659,7 +668,8 @@ rises. A domain whose clock does not run (a drive PHY that gives no
 ``RX_CLK``) stays in reset until it does. The SPI target takes ``rst_n``
 directly, because its clock runs only during a transfer and could not
 release a synchronized reset in time. While ``test_mode`` is high the
-reset synchronizer outputs are held inactive.
+reset synchronizer outputs are held inactive. The receive decoder's line
+state is the exception, and is reset as given under Receive front end.
 
 A port link reset is raised for a drive port by its PHY's ``READY`` low, by
 its SControl DET field set to 1 or 4, by ``bist_mode`` high, and by a host

@@ -105,6 +105,12 @@ from = ["u_phy_host.READY", "u_phy_drive*.READY", "u_core.u_control_registers.dr
 to = ["u_core.g_port_reset[*].u_rx_reset.*", "u_core.g_port_reset[*].u_tx_reset.*"]
 reason = "port link reset, asserted asynchronously in the port's receive and transmit domains and released by their reset_synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["u_phy_host.READY", "u_phy_drive*.READY"]
+to = ["u_core.g_port_reset[*].u_line_reset.*"]
+reason = "link down, asserted asynchronously in the port's receive domain and released by its own reset_synchronizer, which clears only the receive decoder's line state"
+
 # Each port's edge resets reach clk_core through a reset synchronizer of its
 # own, whose output feeds the port's READY synchronizer, so READY itself
 # reaches only reset synchronizers.

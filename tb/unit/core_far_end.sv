@@ -205,16 +205,33 @@ module core_far_end #(
   bit          answer_ok;
   int          wait_count;
 
+  // Primitive suppression, off unless the testbench sets use_cont. An ALIGN
+  // pair goes into the junk every 256 Dwords, and the junk then goes on
+  // without the held primitive, as the multiplier's own transmitter does.
+  bit          use_cont;
+  bit          suppressing;
+  logic [31:0] last_sent;
+  int          repeats;
+  int          junk_count;
+  logic [31:0] out_data;
+  logic [3:0]  out_k;
+  bit          own_frame;
+
   initial begin
     state       = IDLE;
     to_dut_data = SYNC;
     to_dut_k    = 4'b0001;
     send_queue  = {};
+    use_cont    = 1'b0;
+    suppressing = 1'b0;
+    last_sent   = SYNC;
+    repeats     = 0;
+    junk_count  = 0;
   end
 
   task automatic put_prim(input logic [31:0] prim);
-    to_dut_data <= prim;
-    to_dut_k    <= 4'b0001;
+    out_data = prim;
+    out_k    = 4'b0001;
   endtask
 
   always @(posedge link_clk) begin
@@ -223,6 +240,7 @@ module core_far_end #(
     logic        frame_slot;
 
     frame_slot = 1'b0;
+    own_frame  = 1'b0;
     put_prim(SYNC);
 
     if (!enable) begin
@@ -259,6 +277,7 @@ module core_far_end #(
 
         SEND_FRAME: begin
           frame_slot = 1'b1;
+          own_frame  = 1'b1;
           if (send_index == -1) begin
             put_prim(SOF);
             send_scrambler = 16'hFFFF;
@@ -270,14 +289,14 @@ module core_far_end #(
             mask = scramble_mask(send_scrambler);
             send_scrambler = scramble_step(send_scrambler);
             word = sending.words[send_index];
-            to_dut_data <= word ^ mask;
-            to_dut_k    <= 4'b0000;
+            out_data = word ^ mask;
+            out_k    = 4'b0000;
             send_index++;
           end else if (send_index == sending.words.size()) begin
             mask = scramble_mask(send_scrambler);
             send_scrambler = scramble_step(send_scrambler);
-            to_dut_data <= send_crc ^ mask;
-            to_dut_k    <= 4'b0000;
+            out_data = send_crc ^ mask;
+            out_k    = 4'b0000;
             send_index++;
           end else begin
             put_prim(EOF);
@@ -353,6 +372,37 @@ module core_far_end #(
         end
       endcase
     end
+
+    // Suppress a repeated primitive outside this end's own frames
+    if (use_cont && out_k == 4'b0001 && !own_frame && out_data != SOF && out_data != EOF) begin
+      if (out_data == last_sent) begin
+        repeats++;
+      end else begin
+        last_sent   = out_data;
+        repeats     = 1;
+        suppressing = 1'b0;
+      end
+      if (repeats > 2 && !suppressing) begin
+        suppressing = 1'b1;
+        junk_count  = 0;
+        out_data    = CONT;
+      end else if (suppressing) begin
+        junk_count++;
+        if (junk_count % 256 >= 254) begin
+          out_data = ALIGN;
+        end else begin
+          out_data = $urandom();
+          out_k    = 4'b0000;
+        end
+      end
+    end else begin
+      last_sent   = (out_k == 4'b0001) ? out_data : 32'h0;
+      repeats     = (out_k == 4'b0001) ? 1 : 0;
+      suppressing = 1'b0;
+    end
+
+    to_dut_data <= out_data;
+    to_dut_k    <= out_k;
 
     if (measure) begin
       send_slots++;

@@ -991,6 +991,119 @@ module core_unit_tb;
           "drive 0 takes a FIS after test mode and a reset");
   endtask
 
+  // A far end that waits in X_RDY under CONT keeps its link up through a
+  // reset of the port's logic and never sends X_RDY again, so the port must
+  // still know it stands there once it is up.
+  function automatic dword_queue_t short_d2h(input logic [7:0] status);
+    dword_queue_t words;
+    words.push_back({8'h00, status, 8'h40, 8'h34});
+    words.push_back($urandom(seed));
+    words.push_back($urandom(seed));
+    seed++;
+    return words;
+  endfunction
+
+  task automatic cont_host_link_reset(input int width);
+    dword_queue_t frames[DESCRIPTOR_DEPTH + 6];
+    dword_queue_t command;
+    int host_before;
+    int drive_before;
+    int drive_ok;
+    int waiting;
+    bit in_order;
+    $display("-- drive 0 waits in X_RDY under CONT across a %0d ns host link reset", width);
+    u_drive0.use_cont = 1'b1;
+    link_enable[4] = 1'b0;
+    drive_ok       = answers_ok(0);
+    for (int n = 0; n < DESCRIPTOR_DEPTH + 6; n++) begin
+      frames[n] = short_d2h(8'h60 + 8'(n));
+      send(0, frames[n], 1'b0);
+    end
+    idle(6000);
+    waiting = queued(0);
+    $display("drive 0 answered %0d of %0d, %0d left waiting", answers_ok(0) - drive_ok, DESCRIPTOR_DEPTH + 6, waiting);
+    check(waiting > 0 && u_drive0.state == u_drive0.SEND_READY && u_drive0.suppressing,
+          "drive 0 waits in X_RDY sent as CONT and junk");
+
+    // reset the host link, and so drive 0's port, while drive 0's link stays up
+    phy_ready[4] = 1'b0;
+    #(width * 1ns);
+    phy_ready[4] = 1'b1;
+    idle(50);
+
+    // a host FIS for drive 0 makes the port raise X_RDY of its own
+    command        = register_h2d(0, 8'hEC);
+    host_before    = received_count(4);
+    drive_before   = received_count(0);
+    send(4, command, 1'b0);
+    link_enable[4] = 1'b1;
+    wait_received(4, host_before + waiting, 40000);
+    wait_received(0, drive_before + 1, 20000);
+    idle(500);
+    in_order = (received_count(4) == host_before + waiting);
+    for (int n = 0; n < waiting && in_order; n++) begin
+      in_order = same_words(received_words(4, host_before + n), upstream_copy(frames[DESCRIPTOR_DEPTH + 6 - waiting + n], 0));
+    end
+    check(in_order, $sformatf("drive 0's %0d waiting FISes reach the host after a %0d ns host link reset (%0d received)",
+                              waiting, width, received_count(4) - host_before));
+    check(received_count(0) == drive_before + 1 && same_words(received_words(0, drive_before), command),
+          $sformatf("host FIS for drive 0 delivered after a %0d ns host link reset", width));
+    // leave drive 0 idle with nothing queued, whatever the outcome
+    u_drive0.use_cont = 1'b0;
+    link_enable[0]    = 1'b0;
+    idle(20);
+    u_drive0.send_queue.delete();
+    link_enable[0]    = 1'b1;
+    idle(500);
+  endtask
+
+  task automatic cont_chip_reset(input int width);
+    dword_queue_t frames[$];
+    int drive_before;
+    int waiting;
+    bit in_order;
+    $display("-- host waits in X_RDY under CONT across a %0d ns chip reset with the links up", width);
+    u_host.use_cont = 1'b1;
+    link_enable[0]  = 1'b0;
+    frames.delete();
+    for (int n = 0; n < 4 + DESCRIPTOR_DEPTH + 3; n++) begin
+      frames.push_back(register_h2d(0, 8'hB0 + 8'(n)));
+      send(4, frames[n], 1'b0);
+    end
+    idle(6000);
+    waiting = queued(4);
+    $display("host port took %0d of %0d, %0d left waiting", frames.size() - waiting, frames.size(), waiting);
+    check(waiting > 0 && u_host.state == u_host.SEND_READY && u_host.suppressing,
+          "host waits in X_RDY sent as CONT and junk");
+
+    rst_n = 1'b0;
+    #(width * 1ns);
+    rst_n = 1'b1;
+    idle(50);
+
+    drive_before   = received_count(0);
+    link_enable[0] = 1'b1;
+    wait_received(0, drive_before + waiting, 40000);
+    idle(500);
+    in_order = (received_count(0) == drive_before + waiting);
+    for (int n = 0; n < waiting && in_order; n++) begin
+      in_order = same_words(received_words(0, drive_before + n), frames[frames.size() - waiting + n]);
+    end
+    check(in_order, $sformatf("host's %0d waiting FISes reach drive 0 after a %0d ns chip reset (%0d received)",
+                              waiting, width, received_count(0) - drive_before));
+    check(queued(4) == 0 && u_host.state == u_host.IDLE, "host is left idle with nothing queued");
+    u_host.use_cont = 1'b0;
+    idle(500);
+  endtask
+
+  task automatic test_cont_reset();
+    idle(2000);
+    cont_host_link_reset(20);
+    cont_host_link_reset(520);
+    cont_chip_reset(50);
+    cont_chip_reset(350);
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -1046,6 +1159,9 @@ module core_unit_tb;
     end
     if (only == "all" || only == "capture") begin
       test_capture();
+    end
+    if (only == "all" || only == "cont_reset") begin
+      test_cont_reset();
     end
 
     check(gray_jumps == 0 && gray_steps > 0,

@@ -112,6 +112,7 @@ module edge_unit_tb;
     rx_front_end u_rx (
       .clk             (clk_rx[p]),
       .rst_n           (rst_rx_n[p]),
+      .line_rst_n      (rst_rx_n[p]),
       .scan_en         (1'b0),
       .rx_data         (rx_data[p]),
       .rx_k            (rx_k[p]),
