@@ -193,9 +193,11 @@ drive links the host end.
 =============  ==================  ===========================================================
 state          sends               leaves when
 =============  ==================  ===========================================================
-LINK_IDLE      SYNC                a frame waits and, on a drive link, the drive is not
-                                   sending X_RDY (X_RDY, to XMIT_READY), or the far end sends
-                                   X_RDY and the port can take a frame (R_RDY, to RECV_READY)
+LINK_IDLE      SYNC                the far end sends X_RDY and the port can take a frame
+                                   (R_RDY, to RECV_READY), or else a frame waits and, on a
+                                   drive link, the drive is not sending X_RDY or, on the host
+                                   link, 8 cycles have passed in LINK_IDLE (X_RDY, to
+                                   XMIT_READY)
 XMIT_READY     X_RDY               R_RDY (to XMIT_FRAME, or to XMIT_DONE with nothing left to
                                    send); on a drive link also X_RDY from the drive (yield, to
                                    LINK_IDLE); nothing left to send, or WTRM (XMIT_DONE)
@@ -209,12 +211,17 @@ RECV_WAIT      R_IP                the answer is known (R_OK or R_ERR, to RECV_A
 RECV_ANSWER    R_OK or R_ERR       SYNC, X_RDY or a frame Dword from the far end (to LINK_IDLE)
 =============  ==================  ===========================================================
 
-In LINK_IDLE the host port prefers its own waiting frame to the host's
-X_RDY, and a drive port prefers the drive's X_RDY to its own frame. This is
-the collision rule of the Serial ATA link layer, in which the host end of a
-link yields. A drive port that cannot yet take the drive's frame therefore
-stays in LINK_IDLE and sends SYNC, rather than raising X_RDY and yielding
-again each time it sees the drive's X_RDY.
+In LINK_IDLE every port answers the far end's X_RDY before it raises its
+own, as long as it can take a frame. The collision rule of the Serial ATA
+link layer, in which the host end of a link yields, decides only when the
+two X_RDY meet, so on the host link the multiplier sends its frame and the
+host's FIS follows it. The host port raises X_RDY no earlier than 8 core
+cycles after it enters LINK_IDLE, because a host that has just answered
+R_OK may send a single SYNC Dword before its X_RDY, and that SYNC can pass
+the primitive filter. While the host port cannot take a frame it sends its
+own over the host's X_RDY. A drive port that cannot yet take the drive's
+frame stays in LINK_IDLE and sends SYNC, rather than raising X_RDY and
+yielding again each time it sees the drive's X_RDY.
 
 While ``data_request`` is asserted, a drive port's link control first sends
 the frames already in its transmit buffer, which the host queued before the

@@ -34,7 +34,7 @@ UNIT_CORE_MODELS := \
 	-v $(UNIT_CORE_CELLS)/sg13g2_udp.v \
 	-v $(UNIT_CORE_CELLS)/sg13g2_stdcell.v
 
-# run one group with UNIT_CORE_TEST=basic, errors, markers, throughput, capture or cont_reset
+# run one group with UNIT_CORE_TEST=basic, errors, markers, throughput, capture, cont_reset or host_first
 UNIT_CORE_TEST ?= all
 
 .PHONY: unit-core

@@ -1104,6 +1104,63 @@ module core_unit_tb;
     cont_chip_reset(350);
   endtask
 
+  // Host FISes against drives that keep sending up. Each host FIS must
+  // follow at most the one drive FIS that won its X_RDY collision.
+  task automatic test_host_first();
+    dword_queue_t commands[4];
+    int drive_before[4];
+    int host_before;
+    int raised_at;
+    int sent_at;
+    int most;
+    bit raised;
+    $display("-- host FISes while four drives send 60 FISes each");
+    idle(2000);
+    host_before = received_count(4);
+    for (int d = 0; d < 4; d++) begin
+      drive_before[d] = received_count(d);
+    end
+    for (int n = 0; n < 60; n++) begin
+      for (int d = 0; d < 4; d++) begin
+        send(d, register_d2h(8'h50), 1'b0);
+      end
+    end
+    most = -1;
+    for (int d = 0; d < 4; d++) begin
+      wait_received(4, received_count(4) + 8 + 3 * d, 40000);
+      commands[d] = register_h2d(d, 8'hEC);
+      send(4, commands[d], 1'b0);
+      raised  = 1'b0;
+      sent_at = -1;
+      for (int i = 0; i < 200000 && sent_at < 0; i++) begin
+        @(posedge core_clk);
+        if (!raised && u_host.state == u_host.SEND_READY) begin
+          raised    = 1'b1;
+          raised_at = received_count(4);
+        end
+        if (raised && u_host.state == u_host.SEND_FRAME) begin
+          sent_at = received_count(4);
+        end
+      end
+      $display("host FIS for drive %0d: X_RDY raised after %0d drive FISes, FIS sent after %0d more", d,
+               raised_at - host_before, sent_at - raised_at);
+      if (!raised || sent_at < 0) begin
+        most = 1000;
+      end else if (sent_at - raised_at > most) begin
+        most = sent_at - raised_at;
+      end
+    end
+    check(most >= 0 && most <= 1,
+          $sformatf("each host FIS follows at most the one drive FIS that won the collision (at most %0d went first)", most));
+    wait_received(4, host_before + 240, 200000);
+    check(received_count(4) == host_before + 240, $sformatf("host receives all 240 drive FISes (%0d)", received_count(4) - host_before));
+    for (int d = 0; d < 4; d++) begin
+      wait_received(d, drive_before[d] + 1, 20000);
+      check(received_count(d) == drive_before[d] + 1 && same_words(received_words(d, drive_before[d]), commands[d]),
+            $sformatf("drive %0d receives the host FIS", d));
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -1162,6 +1219,9 @@ module core_unit_tb;
     end
     if (only == "all" || only == "cont_reset") begin
       test_cont_reset();
+    end
+    if (only == "all" || only == "host_first") begin
+      test_host_first();
     end
 
     check(gray_jumps == 0 && gray_steps > 0,
