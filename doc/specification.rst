@@ -193,11 +193,11 @@ drive links the host end.
 =============  ==================  ===========================================================
 state          sends               leaves when
 =============  ==================  ===========================================================
-LINK_IDLE      SYNC                the far end sends X_RDY and the port can take a frame
-                                   (R_RDY, to RECV_READY), or else a frame waits and, on a
-                                   drive link, the drive is not sending X_RDY or, on the host
-                                   link, 8 cycles have passed in LINK_IDLE (X_RDY, to
-                                   XMIT_READY)
+LINK_IDLE      SYNC                the far end sends X_RDY and the port can take a frame, on
+                                   the host link in the host's turn (R_RDY, to RECV_READY); a
+                                   frame waits and, on a drive link, the drive is not sending
+                                   X_RDY, or on the host link it is the port's turn or 4 cycles
+                                   have passed (X_RDY, to XMIT_READY)
 XMIT_READY     X_RDY               R_RDY (to XMIT_FRAME, or to XMIT_DONE with nothing left to
                                    send); on a drive link also X_RDY from the drive (yield, to
                                    LINK_IDLE); nothing left to send, or WTRM (XMIT_DONE)
@@ -211,17 +211,26 @@ RECV_WAIT      R_IP                the answer is known (R_OK or R_ERR, to RECV_A
 RECV_ANSWER    R_OK or R_ERR       SYNC, X_RDY or a frame Dword from the far end (to LINK_IDLE)
 =============  ==================  ===========================================================
 
-In LINK_IDLE every port answers the far end's X_RDY before it raises its
-own, as long as it can take a frame. The collision rule of the Serial ATA
-link layer, in which the host end of a link yields, decides only when the
-two X_RDY meet, so on the host link the multiplier sends its frame and the
-host's FIS follows it. The host port raises X_RDY no earlier than 8 core
-cycles after it enters LINK_IDLE, because a host that has just answered
-R_OK may send a single SYNC Dword before its X_RDY, and that SYNC can pass
-the primitive filter. While the host port cannot take a frame it sends its
-own over the host's X_RDY. A drive port that cannot yet take the drive's
-frame stays in LINK_IDLE and sends SYNC, rather than raising X_RDY and
-yielding again each time it sees the drive's X_RDY.
+In LINK_IDLE a drive port answers the drive's X_RDY before it raises its
+own, whenever it can take a frame, because the collision rule of the Serial
+ATA link layer has the host end of a link yield. A drive port that cannot
+yet take the drive's frame stays in LINK_IDLE and sends SYNC, rather than
+raising X_RDY and yielding again each time it sees the drive's X_RDY.
+
+On the host link the host's frames and the port's own take turns. After a
+frame from the host, and while a drive Data FIS waits for the host link
+(``data_request``), it is the port's turn, and the port raises X_RDY as soon
+as a frame waits. After a frame of its own it is the host's turn, and the
+port answers the host's X_RDY first. It then raises its own X_RDY no earlier
+than 4 core cycles after it entered LINK_IDLE, because a host that has just
+answered R_OK may send a single SYNC Dword before its X_RDY, and that SYNC
+can pass the primitive filter. In XMIT_READY the host port never yields, so
+it wins every X_RDY collision and the host's FIS follows its frame. A drive
+Data FIS goes first in any turn because a host Data FIS for the same drive,
+taken before it, would be refused (Data FISes). While the host port cannot
+take a frame it sends its own over the host's X_RDY. The 4-cycle wait falls
+only between non-data frames, so the upstream budget under Link turnaround,
+which counts Data FISes, is unchanged.
 
 While ``data_request`` is asserted, a drive port's link control first sends
 the frames already in its transmit buffer, which the host queued before the
