@@ -134,6 +134,7 @@ module mutant18_miter
   rx_front_end u_rx_front_end (
     .clk             (clk_rx),
     .rst_n           (host_rx_rst_n),
+    .line_rst_n      (host_rx_rst_n),
     .rx_data         (host_rx_data),
     .rx_k            (host_rx_k),
     .buf_wr_en       (),
