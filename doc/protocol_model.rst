@@ -66,9 +66,10 @@ The following rules of the specification are modelled.
   retry limit.
 - A port answers X_RDY only while it has room: the multiplier's host port
   needs an empty receive slot, a drive port a free entry in its receive
-  queue. As the device end of the host link, the multiplier sends X_RDY
-  rather than answering the host's X_RDY while it has a frame ready for the
-  host.
+  queue. As the device end of the host link, the multiplier answers the
+  host's X_RDY first after a frame of its own, unless a drive Data FIS
+  waits to be cut through to the host. Otherwise it sends X_RDY rather
+  than answering the host's X_RDY while it has a frame ready for the host.
 - A host link reset clears every link, every port of the multiplier and
   every drive, and every FIS owned at that moment is flushed.
 
@@ -184,44 +185,44 @@ table says otherwise.
      - 2
      - 1, 1
      - 1 bit error, 1 host reset
-     - 2,331,566
-     - 8,618,574
-     - 142 s
+     - 2,883,795
+     - 10,604,724
+     - 154 s
    * - ``retries``
      - 2
      - 1, 1
      - 2 bit errors
-     - 2,084,457
-     - 7,292,149
-     - 163 s
+     - 2,770,900
+     - 9,610,420
+     - 148 s
    * - ``queues``
      - 2
      - 2, 1
      - no bit error
-     - 727,742
-     - 2,775,900
-     - 65 s
+     - 895,674
+     - 3,371,649
+     - 49 s
    * - ``outside``
      - 2
      - 1, 1
      - 1 bit error, drive 1 up late, ``OUTSIDE_PROTOCOL``
-     - 1,742,332
-     - 6,039,037
-     - 116 s
+     - 2,177,886
+     - 7,487,536
+     - 108 s
    * - ``window_overflow``
      - 2
      - 3, 1
      - no bit error
-     - 1,446,939
-     - 5,677,552
-     - 141 s
+     - 1,927,899
+     - 7,500,317
+     - 124 s
    * - ``port_down``
      - 2
      - 1, 1
      - 1 bit error, 1 drive port link reset
-     - 1,291,403
-     - 5,897,974
-     - 124 s
+     - 1,660,106
+     - 7,449,805
+     - 94 s
 
 Every run uses a queue depth of one, with the reserved entry on top, a host
 transmit buffer of one place, and a retry limit of 2 R_ERR answers. The

@@ -115,6 +115,9 @@ var
   -- the host port sends a cut-through frame whose drive port went down
   orphan: boolean;
 
+  -- the last frame on the host link was the host port's own
+  host_port_sent: boolean;
+
   -- sources
   host_current: FisIndex;
   host_issued: 0..HOST_FISES;
@@ -388,6 +391,14 @@ begin
   endif;
 end;
 
+-- After a frame of its own the host port answers the host's X_RDY first,
+-- unless a drive Data FIS waits to be cut through to the host.
+function host_turn(): boolean;
+begin
+  return host_port_sent
+       & !exists d: DriveIndex do link_end[d + 1][UPPER].phase = CUT endexists;
+end;
+
 function willing(l: LinkIndex; s: Side): boolean;
 begin
   if l = 0 & s = LOWER then
@@ -596,6 +607,7 @@ begin
   if l = 0 & s = UPPER then
     frame_at_host(m);
   elsif l = 0 then
+    host_port_sent := false;
     frame_at_mux_host_port(m);
   elsif s = UPPER then
     frame_at_mux_drive_port(l - 1, m);
@@ -776,6 +788,9 @@ begin
     endif;
     post(l, other(s), frame);
     link_end[l][s].phase := WAIT_ANSWER;
+    if l = 0 & s = LOWER then
+      host_port_sent := true;
+    endif;
   case M_FRAME:
     if link_end[l][s].phase != RECEIVE then
       error "a frame arrived in a state that does not expect it";
@@ -805,6 +820,7 @@ begin
   undefine staging;
   undefine host_tx;
   orphan := false;
+  host_port_sent := false;
   for d: DriveIndex do
     stalled[d] := false;
     gone[d] := false;
@@ -902,7 +918,7 @@ ruleset l: LinkIndex; s: Side do
     & link_end[l][s].phase = IDLE
     & link_end[l][s].xrdy_seen
     & willing(l, s)
-    & !(s = LOWER & has_candidate(l, s))
+    & !(s = LOWER & has_candidate(l, s) & !(l = 0 & host_turn()))
   ==>
   begin
     post(l, other(s), primitive(M_RRDY));
@@ -927,6 +943,7 @@ end;
 ruleset d: DriveIndex do
   rule "host port raises X_RDY"
     link_end[0][LOWER].phase = IDLE & mux_up_candidate(d)
+    & !(host_turn() & link_end[0][LOWER].xrdy_seen & willing(0, LOWER))
   ==>
   begin
     if host_tx_from(d) then
@@ -1112,6 +1129,7 @@ begin
     undefine host_tx;
   endif;
   orphan := false;
+  host_port_sent := false;
   for d: DriveIndex do
     undefine drive_current[d];
     down[d].count := 0;
