@@ -228,8 +228,8 @@ can pass the primitive filter. In XMIT_READY the host port never yields, so
 it wins every X_RDY collision and the host's FIS follows its frame. A drive
 Data FIS goes first in any turn because a host Data FIS for the same drive,
 taken before it, would be refused (Data FISes). While the host port cannot
-take a frame it sends its own over the host's X_RDY. The 4-cycle wait falls
-only between non-data frames, so the upstream budget under Link turnaround,
+take a frame it sends its own over the host's X_RDY. The 4-cycle wait comes
+only before a non-data frame, so the upstream budget under Link turnaround,
 which counts Data FISes, is unchanged.
 
 While ``data_request`` is asserted, a drive port's link control first sends
@@ -684,8 +684,9 @@ rises. A domain whose clock does not run (a drive PHY that gives no
 ``RX_CLK``) stays in reset until it does. The SPI target takes ``rst_n``
 directly, because its clock runs only during a transfer and could not
 release a synchronized reset in time. While ``test_mode`` is high the
-reset synchronizer outputs are held inactive. The receive decoder's line
-state is the exception, and is reset as given under Receive front end.
+reset synchronizer outputs are held inactive. ``rst_n`` does not reach the
+receive decoder's line state, which is reset as given under Receive front
+end.
 
 A port link reset is raised for a drive port by its PHY's ``READY`` low, by
 its SControl DET field set to 1 or 4, by ``bist_mode`` high, and by a host
