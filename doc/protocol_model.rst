@@ -369,49 +369,49 @@ design. R and S numbers refer to the table in Design review.
        answers R_ERR (the original case of R1).
      - every FIS in hand has exactly one owner (a status FIS hit by a bit
        error on the host link)
-     - 8,590
+     - 11,692
    * - 2 (``broken_collision_count``)
      - A lost collision counts against the retry limit.
      - a FIS is lost only after the retry limit of R_ERR answers
-     - 67,528
+     - 79,047
    * - 3 (``broken_reset_keeps_drive_fis``)
      - A host link reset keeps the drive ports' receive queues.
      - a FIS from before a host link reset was delivered after it
-     - 14,196
+     - 1,928
    * - 4 (``broken_no_fallback``)
      - A host Data FIS is never ended with R_ERR (run with
        ``OUTSIDE_PROTOCOL``, without bit errors or resets).
      - deadlock: the host's Data FIS for drive 1 and drive 1's Data FIS for
        the host each hold their link
-     - 85,652
+     - 16,034
    * - 5 (``broken_crc_regenerated``)
      - A cut-through frame that arrived with a bad CRC is sent on with a
        good one.
      - a damaged FIS was accepted
-     - 8,163
+     - 1,828
    * - 6 (``broken_narrow_fallback``)
      - The host Data FIS is not ended when the drive's X_RDY finds no entry
        left (run with three FISes from drive 0).
      - deadlock, as in decision 3
-     - 769,146
+     - 389,132
    * - 7 (``broken_old_rule``)
      - The rule of the first release: a host Data FIS is ended with R_ERR
        whenever its drive link is busy the other way (run without bit
        errors and with drive 1 up from the start).
      - no FIS is lost to a collision alone (a host Data FIS for drive 1
        ended because drive 1 had raised X_RDY for a non-data FIS)
-     - 502
+     - 7,092
    * - 8 (``broken_no_reserved_entry``)
      - The drive port has no reserved entry (run with two FISes from drive
        0).
      - no FIS is lost to a collision alone
-     - 289,441
+     - 284,361
    * - 9 (``broken_port_down_hangs``)
      - A host Data FIS that waits for a drive port is not ended when that
        port goes down (run with ``PORT_DOWNS`` = 1, without bit errors or
        resets).
      - deadlock: the host link stays held for a drive port that is down
-     - 14,459
+     - 19,261
 
 The state counts here and below are from one ``make model-broken`` run
 with two threads. They differ from run to run, because the threads search
@@ -432,27 +432,27 @@ case is reached. Each of these is expected to fail.
    * - ``reach_reserved_entry``
      - as ``queues``, with ``REACH`` = 1
      - case reached: a drive FIS in the reserved entry
-     - 130,636
+     - 304,203
    * - ``reach_displaced``
      - as ``outside``, with ``REACH`` = 2
      - case reached: a host Data FIS displaced by a drive Data FIS
-     - 21,452
+     - 36,219
    * - ``reach_bit_error``
      - as ``retries``, with ``REACH`` = 3
      - case reached: a host Data FIS given up after a bit error
-     - 23,141
+     - 21,720
    * - ``reach_overflow``
      - as ``window_overflow``, with ``REACH`` = 4
      - case reached: a host Data FIS displaced by overflow
-     - 355,363
+     - 487,590
    * - ``reach_port_down``
      - as ``port_down``, with ``REACH`` = 5
      - case reached: a waiting host Data FIS ended by its port going down
-     - 2,674
+     - 2,637
    * - ``reach_watchdog``
      - as ``retries``, with ``REACH`` = 6
      - case reached: a host Data FIS ended by the watchdog
-     - 17,133
+     - 34,280
 
 Bench cases from the model
 --------------------------
