@@ -453,6 +453,11 @@ case is reached. Each of these is expected to fail.
      - as ``retries``, with ``REACH`` = 6
      - case reached: a host Data FIS ended by the watchdog
      - 34,280
+   * - ``reach_host_turn``
+     - as ``retries`` without bit errors, with ``REACH`` = 7
+     - case reached: the host port answers the host's X_RDY with a frame of
+       its own waiting
+     - 51,963
 
 Bench cases from the model
 --------------------------

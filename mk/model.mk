@@ -37,4 +37,5 @@ model-broken: $(MODEL_SOURCE)
 	$(MODEL_CHECK) reach_reserved_entry "in the reserved entry" REACH=1 DRIVE0_FISES=2 BIT_ERRORS=0 HOST_RESETS=0 DRIVE1_LATE=0
 	$(MODEL_CHECK) reach_displaced "displaced by a drive Data FIS" REACH=2 OUTSIDE_PROTOCOL=1 HOST_RESETS=0
 	$(MODEL_CHECK) reach_bit_error "given up after a bit error" REACH=3 BIT_ERRORS=2 HOST_RESETS=0 DRIVE1_LATE=0
+	$(MODEL_CHECK) reach_host_turn "with a frame of its own waiting" REACH=7 BIT_ERRORS=0 HOST_RESETS=0 DRIVE1_LATE=0
 	@echo "MODEL: every broken variant was caught"

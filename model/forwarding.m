@@ -34,7 +34,7 @@ const
   -- 1 lets a drive send a Data FIS while a host Data FIS for it is in hand
   OUTSIDE_PROTOCOL: 0;
 
-  -- 1 to 6 turn one case into an error, to show that a run reaches it
+  -- 1 to 7 turn one case into an error, to show that a run reaches it
   REACH: 0;
 
   -- 0 is the design, any other value a broken variant that must fail
@@ -117,6 +117,10 @@ var
 
   -- the last frame on the host link was the host port's own
   host_port_sent: boolean;
+
+  -- the host port has answered the host's X_RDY with a frame of its own
+  -- waiting, kept only in the run with REACH = 7
+  host_turn_taken: boolean;
 
   -- sources
   host_current: FisIndex;
@@ -821,6 +825,7 @@ begin
   undefine host_tx;
   orphan := false;
   host_port_sent := false;
+  host_turn_taken := false;
   for d: DriveIndex do
     stalled[d] := false;
     gone[d] := false;
@@ -921,6 +926,9 @@ ruleset l: LinkIndex; s: Side do
     & !(s = LOWER & has_candidate(l, s) & !(l = 0 & host_turn()))
   ==>
   begin
+    if REACH = 7 & l = 0 & s = LOWER & has_candidate(l, s) then
+      host_turn_taken := true;
+    endif;
     post(l, other(s), primitive(M_RRDY));
     link_end[l][s].phase := RECEIVE;
     link_end[l][s].xrdy_seen := false;
@@ -1229,3 +1237,7 @@ invariant "case reached: a host Data FIS ended by the watchdog"
   | forall f: FisIndex do
       fis[f].status != WATCHDOG_ENDED
     endforall;
+
+invariant "case reached: the host port answers the host's X_RDY with a frame of its own waiting"
+  REACH != 7
+  | !host_turn_taken;
