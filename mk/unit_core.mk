@@ -35,7 +35,7 @@ UNIT_CORE_MODELS := \
 	-v $(UNIT_CORE_CELLS)/sg13g2_stdcell.v
 
 # run one group with UNIT_CORE_TEST=basic, errors, markers, throughput, switch,
-# capture, frame_start or resets
+# capture, frame_start, resets, cont_reset or host_first
 UNIT_CORE_TEST ?= all
 
 .PHONY: unit-core

@@ -34,7 +34,7 @@ const
   -- 1 lets a drive send a Data FIS while a host Data FIS for it is in hand
   OUTSIDE_PROTOCOL: 0;
 
-  -- 1 to 6 turn one case into an error, to show that a run reaches it
+  -- 1 to 7 turn one case into an error, to show that a run reaches it
   REACH: 0;
 
   -- 0 is the design, any other value a broken variant that must fail
@@ -114,6 +114,13 @@ var
 
   -- the host port sends a cut-through frame whose drive port went down
   orphan: boolean;
+
+  -- the last frame on the host link was the host port's own
+  host_port_sent: boolean;
+
+  -- the host port has answered the host's X_RDY with a frame of its own
+  -- waiting, kept only in the run with REACH = 7
+  host_turn_taken: boolean;
 
   -- sources
   host_current: FisIndex;
@@ -388,6 +395,14 @@ begin
   endif;
 end;
 
+-- After a frame of its own the host port answers the host's X_RDY first,
+-- unless a drive Data FIS waits to be cut through to the host.
+function host_turn(): boolean;
+begin
+  return host_port_sent
+       & !exists d: DriveIndex do link_end[d + 1][UPPER].phase = CUT endexists;
+end;
+
 function willing(l: LinkIndex; s: Side): boolean;
 begin
   if l = 0 & s = LOWER then
@@ -596,6 +611,7 @@ begin
   if l = 0 & s = UPPER then
     frame_at_host(m);
   elsif l = 0 then
+    host_port_sent := false;
     frame_at_mux_host_port(m);
   elsif s = UPPER then
     frame_at_mux_drive_port(l - 1, m);
@@ -776,6 +792,9 @@ begin
     endif;
     post(l, other(s), frame);
     link_end[l][s].phase := WAIT_ANSWER;
+    if l = 0 & s = LOWER then
+      host_port_sent := true;
+    endif;
   case M_FRAME:
     if link_end[l][s].phase != RECEIVE then
       error "a frame arrived in a state that does not expect it";
@@ -805,6 +824,8 @@ begin
   undefine staging;
   undefine host_tx;
   orphan := false;
+  host_port_sent := false;
+  host_turn_taken := false;
   for d: DriveIndex do
     stalled[d] := false;
     gone[d] := false;
@@ -902,9 +923,12 @@ ruleset l: LinkIndex; s: Side do
     & link_end[l][s].phase = IDLE
     & link_end[l][s].xrdy_seen
     & willing(l, s)
-    & !(s = LOWER & has_candidate(l, s))
+    & !(s = LOWER & has_candidate(l, s) & !(l = 0 & host_turn()))
   ==>
   begin
+    if REACH = 7 & l = 0 & s = LOWER & has_candidate(l, s) then
+      host_turn_taken := true;
+    endif;
     post(l, other(s), primitive(M_RRDY));
     link_end[l][s].phase := RECEIVE;
     link_end[l][s].xrdy_seen := false;
@@ -927,6 +951,7 @@ end;
 ruleset d: DriveIndex do
   rule "host port raises X_RDY"
     link_end[0][LOWER].phase = IDLE & mux_up_candidate(d)
+    & !(host_turn() & link_end[0][LOWER].xrdy_seen & willing(0, LOWER))
   ==>
   begin
     if host_tx_from(d) then
@@ -1112,6 +1137,7 @@ begin
     undefine host_tx;
   endif;
   orphan := false;
+  host_port_sent := false;
   for d: DriveIndex do
     undefine drive_current[d];
     down[d].count := 0;
@@ -1211,3 +1237,7 @@ invariant "case reached: a host Data FIS ended by the watchdog"
   | forall f: FisIndex do
       fis[f].status != WATCHDOG_ENDED
     endforall;
+
+invariant "case reached: the host port answers the host's X_RDY with a frame of its own waiting"
+  REACH != 7
+  | !host_turn_taken;
