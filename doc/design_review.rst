@@ -368,10 +368,16 @@ exists but has not yet been seen to pass, or does not yet stage the case. An
      - The multiplier always wins the host link while it has a frame for the
        host, so host writes can wait while drives stream reads.
      - moderate
-     - None in this release. Decision 6 of the Protocol model stands, for the
-       reason given there.
-     - Not staged.
-     - open
+     - The host port takes turns in LINK_IDLE: after a frame of its own it
+       answers the host's X_RDY first, unless a drive Data FIS waits for the
+       host link (Specification, Link control). A stream of drive Data FISes
+       still goes first, since giving the host's X_RDY way over them broke
+       the bench runs ``workload``, ``collision`` and ``data_hold``.
+     - ``make unit-core UNIT_CORE_TEST=host_first``: four drives send 60
+       non-data FISes each, and every host FIS follows at most the one
+       drive FIS that won the collision (232 went first before the change,
+       0 after). Host writes behind streaming reads are not staged.
+     - covered now for non-data frames, open for drive Data FISes
    * - C10
      - Nothing said what happens when the host ends a held Data FIS with
        SYNC.
