@@ -1641,9 +1641,10 @@ the RTL; its gatesim check ran them on the routed netlist as well.
        ALIGN pair
    * - HOLD to HOLDA, core in real time from the pins
      - 10 cycles or less
-     - 6.99 cycles
-     - ``make unit-core UNIT_CORE_TEST=frame_start``, 480 HOLDs on five
-       ports, 360 of them right after SOF, 104 behind an ALIGN pair
+     - 6.97 cycles
+     - ``make unit-core`` at commit ``506511e``, group ``frame_start``,
+       360 HOLDs right after SOF on five ports (69 behind an ALIGN pair)
+       and 120 later in the frame (6.72 cycles)
    * - HOLD to HOLDA, edge units alone
      - 10 cycles or less
      - 6.55 cycles
@@ -1651,8 +1652,9 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - turnaround to SYNC, from the answer at the receive pins
      - 11 transmit cycles or less
      - 9.64 cycles
-     - ``make bench-turnaround`` at commit ``c58b24e``, 781
-       answers over the twelve bench runs, in real time
+     - ``make bench-turnaround`` at commit ``506511e``, 764 answers over
+       the twelve bench runs, in real time (the core bench reads 10.11
+       over 1354 answers, its far ends changing RX_DATA at the clock edge)
    * - hold watchdog
      - 65,536 core cycles
      - 65,773 cycles from the Data FIS's SOF
