@@ -26,8 +26,9 @@ ci-function:
 # PHY views against their generator and the interface budget
 ci-views: check-views check-views-bad
 
-# unit benches of the edge units, the core and the shared units
-ci-units: unit-edges unit-core unit-core-mutants unit-shared
+# unit benches of the edge units, the core and the shared units, and the
+# bad cases of the turnaround judge
+ci-units: unit-edges unit-core unit-core-mutants unit-shared bench-turnaround-bad
 
 # the flow through placement with its checks, and the bad cases of the grid's current judge
 ci-flow-checks: ci-flow em-virus-bad
