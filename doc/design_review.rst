@@ -369,15 +369,18 @@ exists but has not yet been seen to pass, or does not yet stage the case. An
        host, so host writes can wait while drives stream reads.
      - moderate
      - The host port takes turns in LINK_IDLE: after a frame of its own it
-       answers the host's X_RDY first, unless a drive Data FIS waits for the
-       host link (Specification, Link control). A stream of drive Data FISes
-       still goes first, since giving the host's X_RDY way over them broke
-       the bench runs ``workload``, ``collision`` and ``data_hold``.
+       answers the host's X_RDY first, also while a drive Data FIS waits
+       for the host link (Specification, Link control).
      - ``make unit-core UNIT_CORE_TEST=host_first``: four drives send 60
-       non-data FISes each, and every host FIS follows at most the one
-       drive FIS that won the collision (232 went first before the change,
-       0 after). Host writes behind streaming reads are not staged.
-     - covered now for non-data frames, open for drive Data FISes
+       non-data FISes each, then 24 Data FISes of 100 Dwords each, and
+       every host FIS follows at most the one drive FIS that won the
+       collision (232 non-data FISes went first on the RTL of ``d1d2208``
+       and 92 Data FISes on that of ``8394f89``, 0 after). All twelve bench
+       runs pass with it. A host
+       Data FIS for a drive whose own Data FIS waits is refused, as the
+       Specification says; host writes behind streaming reads of the same
+       drive are not staged.
+     - covered now
    * - C10
      - Nothing said what happens when the host ends a held Data FIS with
        SYNC.

@@ -67,7 +67,7 @@ The following rules of the specification are modelled.
 - A port answers X_RDY only while it has room: the multiplier's host port
   needs an empty receive slot, a drive port a free entry in its receive
   queue. As the device end of the host link, the multiplier answers the
-  host's X_RDY first after a frame of its own, unless a drive Data FIS
+  host's X_RDY first after a frame of its own, also while a drive Data FIS
   waits to be cut through to the host. Otherwise it sends X_RDY rather
   than answering the host's X_RDY while it has a frame ready for the host.
 - A host link reset clears every link, every port of the multiplier and

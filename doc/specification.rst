@@ -221,19 +221,23 @@ yet take the drive's frame stays in LINK_IDLE and sends SYNC, rather than
 raising X_RDY and yielding again each time it sees the drive's X_RDY.
 
 On the host link the host's frames and the port's own take turns. After a
-frame from the host, and while a drive Data FIS waits for the host link
-(``data_request``), it is the port's turn, and the port raises X_RDY as soon
+frame from the host it is the port's turn, and the port raises X_RDY as soon
 as a frame waits. After a frame of its own it is the host's turn, and the
-port answers the host's X_RDY first. It then raises its own X_RDY no earlier
+port answers the host's X_RDY first, also while a drive Data FIS waits for
+the host link (``data_request``). It then raises its own X_RDY no earlier
 than 4 core cycles after it entered LINK_IDLE, because a host that has just
 answered R_OK may send a single SYNC Dword before its X_RDY, and that SYNC
 can pass the primitive filter. In XMIT_READY the host port never yields, so
-it wins every X_RDY collision and the host's FIS follows its frame. A drive
-Data FIS goes first in any turn because a host Data FIS for the same drive,
-taken before it, would be refused (Data FISes). While the host port cannot
-take a frame it sends its own over the host's X_RDY. The 4-cycle wait comes
-only before a non-data frame, so the upstream budget under Link turnaround,
-which counts Data FISes, is unchanged.
+it wins every X_RDY collision and the host's FIS follows its frame. While
+the host port cannot take a frame it sends its own over the host's X_RDY.
+A host Data FIS taken in the host's turn for a drive whose own Data FIS
+waits for the host link is refused (Data FISes); under the command protocol
+a drive does not send a Data FIS while the host sends it one. The 4-cycle
+wait also comes before a drive Data FIS that follows a frame of the port's
+own. The core unit bench's group ``host_first``, in which four drives
+stream Data FISes, counts the host port's next X_RDY at worst 11.86
+transmit cycles after the host's SYNC, inside the 12 slots that Link
+turnaround gives that step.
 
 While ``data_request`` is asserted, a drive port's link control first sends
 the frames already in its transmit buffer, which the host queued before the

@@ -396,11 +396,10 @@ begin
 end;
 
 -- After a frame of its own the host port answers the host's X_RDY first,
--- unless a drive Data FIS waits to be cut through to the host.
+-- also while a drive Data FIS waits to be cut through to the host.
 function host_turn(): boolean;
 begin
-  return host_port_sent
-       & !exists d: DriveIndex do link_end[d + 1][UPPER].phase = CUT endexists;
+  return host_port_sent;
 end;
 
 function willing(l: LinkIndex; s: Side): boolean;

@@ -1989,6 +1989,85 @@ module core_unit_tb;
     end
   endtask
 
+  // The same against drives that stream Data FISes up, as in reads from
+  // all four drives. Each host FIS must again follow at most the one drive
+  // FIS that won its X_RDY collision.
+  task automatic test_host_first_data();
+    dword_queue_t commands[4];
+    dword_queue_t sent[4][$];
+    int drive_before[4];
+    int host_before;
+    int raised_at;
+    int sent_at;
+    int most;
+    int found;
+    bit raised;
+    $display("-- host FISes while four drives send 24 Data FISes of 100 Dwords each");
+    idle(2000);
+    host_before = received_count(4);
+    for (int d = 0; d < 4; d++) begin
+      drive_before[d] = received_count(d);
+    end
+    for (int n = 0; n < 24; n++) begin
+      for (int d = 0; d < 4; d++) begin
+        dword_queue_t words;
+        words = data_fis(0, 100);
+        sent[d].push_back(words);
+        send(d, words, 1'b0);
+      end
+    end
+    most = -1;
+    for (int d = 0; d < 4; d++) begin
+      wait_received(4, received_count(4) + 4 + 3 * d, 100000);
+      commands[d] = register_h2d(d, 8'hC8);
+      send(4, commands[d], 1'b0);
+      raised  = 1'b0;
+      sent_at = -1;
+      for (int i = 0; i < 400000 && sent_at < 0; i++) begin
+        @(posedge core_clk);
+        if (!raised && u_host.state == u_host.SEND_READY) begin
+          raised    = 1'b1;
+          raised_at = received_count(4);
+        end
+        if (raised && u_host.state == u_host.SEND_FRAME) begin
+          sent_at = received_count(4);
+        end
+      end
+      $display("host FIS for drive %0d: X_RDY raised after %0d drive Data FISes, FIS sent after %0d more", d,
+               raised_at - host_before, sent_at - raised_at);
+      if (!raised || sent_at < 0) begin
+        most = 1000;
+      end else if (sent_at - raised_at > most) begin
+        most = sent_at - raised_at;
+      end
+    end
+    check(most >= 0 && most <= 1,
+          $sformatf("each host FIS follows at most the one drive Data FIS that won the collision (at most %0d went first)", most));
+    wait_received(4, host_before + 96, 400000);
+    check(received_count(4) == host_before + 96, $sformatf("host receives all 96 drive Data FISes (%0d)", received_count(4) - host_before));
+    found = 0;
+    for (int i = host_before; i < received_count(4); i++) begin
+      dword_queue_t got;
+      got = received_words(4, i);
+      for (int d = 0; d < 4; d++) begin
+        if (sent[d].size() > 0 && got.size() == sent[d][0].size() && got[0][11:8] == 4'(d)) begin
+          dword_queue_t want;
+          want = upstream_copy(sent[d][0], d);
+          if (same_words(got, want)) begin
+            void'(sent[d].pop_front());
+            found++;
+          end
+        end
+      end
+    end
+    check(found == 96, $sformatf("each drive's Data FISes reach the host whole and in order (%0d of 96)", found));
+    for (int d = 0; d < 4; d++) begin
+      wait_received(d, drive_before[d] + 1, 20000);
+      check(received_count(d) == drive_before[d] + 1 && same_words(received_words(d, drive_before[d]), commands[d]),
+            $sformatf("drive %0d receives the host FIS", d));
+    end
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -2068,6 +2147,7 @@ module core_unit_tb;
     end
     if (only == "all" || only == "host_first") begin
       test_host_first();
+      test_host_first_data();
     end
 
     check(gray_jumps == 0 && gray_steps > 0,
