@@ -121,7 +121,10 @@ Transmit back end
 The transmit back end runs on ``clk_tx``. It takes the command of the link
 control (``tx_cmd``) after two equal samples, sends its primitive, and
 after two equal primitives sends CONT followed by scrambled junk Dwords. It
-ends junk with one more copy of the held primitive before data follows. An
+ends junk with one more copy of the held primitive before data follows.
+While it sends HOLDA as junk, a gap in the far end's HOLD that it sees only
+in an ALIGN slot ends the junk too, and HOLDA is sent again, so that a far
+end that holds again after a one-Dword release sees a HOLDA. An
 ALIGN pair goes out in the first two of every 256 Dword slots, counted by a
 free-running counter, inside frames too.
 
@@ -1653,6 +1656,11 @@ the RTL; its gatesim check ran them on the routed netlist as well.
      - 10 cycles or less
      - 6.55 cycles
      - ``make unit-edges``, 48 trials, 22 of them behind an ALIGN pair
+   * - HOLD again after a one-Dword release, edge units alone
+     - 10 cycles or less
+     - 5.15 cycles
+     - ``make unit-edges``, 20 trials with the release placed around an
+       ALIGN pair
    * - turnaround to SYNC, from the answer at the receive pins
      - 11 transmit cycles or less
      - 9.64 cycles

@@ -1140,6 +1140,60 @@ module edge_unit_tb;
       check(moved_under_hold == 0, $sformatf("no frame Dword sent under HOLD (%0d windows moved)", moved_under_hold));
       $display("FIGURE hold_latency_cycles %.2f", latency_worst);
       $display("hold latency without ALIGN %.2f, behind an ALIGN pair %.2f clk_tx cycles", latency_plain_worst, latency_align_worst);
+
+      // A far end that ends its HOLD for one Dword and holds again: the
+      // port must answer the new HOLD with HOLDA, also when it sees the gap
+      // only in an ALIGN slot and its HOLDA had gone on as CONT junk.
+      begin
+        int  gap_missing;
+        int  gap_trials;
+        real gap_worst;
+        gap_missing = 0;
+        gap_trials  = 0;
+        gap_worst   = 0.0;
+        // 20 trials end while the held frame is still being sent
+        for (int trial = 0; trial < 20; trial++) begin
+          far_send(PRIM_HOLD, 4'b0001);
+          far_send(PRIM_HOLD, 4'b0001);
+          far_send(PRIM_CONT, 4'b0001);
+          do begin
+            @(posedge clk_tx);
+            #0.01;
+          end while (!(tx_k[0] == 4'b0001 && tx_data[0] == PRIM_ALIGN && g_port[0].u_tx.align_count == 8'd1));
+          align_at = $realtime - 0.01;
+          target = align_at + (256.0 - 4.0 + trial * 0.2) * TX_PERIOD;
+          while ($realtime < target - 5.333 - 13.4) begin
+            far_send($urandom, 4'b0000);
+          end
+          far_send(PRIM_R_IP, 4'b0001);
+          far_send(PRIM_HOLD, 4'b0001);
+          hold_sent_at = $realtime;
+          found = 1'b0;
+          holda_at = 0.0;
+          for (int c = 0; c < 40 && !found; c++) begin
+            @(posedge clk_tx);
+            #0.01;
+            if (tx_k[0] == 4'b0001 && tx_data[0] == PRIM_HOLDA) begin
+              found = 1'b1;
+              holda_at = $realtime - 0.01;
+            end
+          end
+          if (!g_port[0].u_tx.sending) begin
+            gap_missing++;
+            $display("gap trial %0d: the held frame had ended", trial);
+          end else if (!found) begin
+            gap_missing++;
+          end else begin
+            latency = (holda_at - hold_sent_at) / TX_PERIOD;
+            gap_trials++;
+            if (latency > gap_worst) gap_worst = latency;
+          end
+          far_repeat(PRIM_R_IP, 20);
+        end
+        check(gap_missing == 0 && gap_trials > 0 && gap_worst <= 10.0,
+              $sformatf("HOLD again after a one-Dword release answered with HOLDA within 10 clk_tx cycles (worst %.2f in %0d trials, %0d missing)",
+                        gap_worst, gap_trials, gap_missing));
+      end
       write_gap = 0;
       wait_sent(0, 400000, sent);
       check(sent, "held frame: EOF left the transmitter");
