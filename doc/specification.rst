@@ -1639,8 +1639,9 @@ the RTL; its gatesim check ran them on the routed netlist as well.
      - bench run ``workload``, link models answering within 3 slots
    * - host link use upstream
      - 95% or more
-     - 97.77%
-     - bench run ``workload``
+     - 97.73%
+     - bench run ``workload`` on the RTL of commit ``c92cd8e``, where the
+       host takes its turn behind drive Data FISes too (97.77% at 7ada331)
    * - host-link gap of a host Data FIS
      - 108 slots or less (Throughput)
      - 61.9 mean, 65 worst
@@ -1648,14 +1649,14 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - HOLD to HOLDA, whole chip
      - 10 cycles or less
      - 7 cycles
-     - bench run ``hold``, 431 HOLDs on five links, 60 of them against an
-       ALIGN pair
+     - bench run ``hold`` on the RTL of commit ``c92cd8e``, 431 HOLDs on
+       five links, 59 of them against an ALIGN pair
    * - HOLD to HOLDA, core in real time from the pins
      - 10 cycles or less
      - 6.97 cycles
-     - ``make unit-core`` at commit ``506511e``, group ``frame_start``,
-       360 HOLDs right after SOF on five ports (69 behind an ALIGN pair)
-       and 120 later in the frame (6.72 cycles)
+     - ``make unit-core`` on the RTL of commit ``c92cd8e``, group
+       ``frame_start``, 360 HOLDs right after SOF on five ports and 120 later in the frame
+       (6.70 cycles)
    * - HOLD to HOLDA, edge units alone
      - 10 cycles or less
      - 6.55 cycles
@@ -1668,9 +1669,9 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - turnaround to SYNC, from the answer at the receive pins
      - 11 transmit cycles or less
      - 9.64 cycles
-     - ``make bench-turnaround`` at commit ``506511e``, 764 answers over
-       the twelve bench runs, in real time (the core bench reads 10.11
-       over 1354 answers, its far ends changing RX_DATA at the clock edge)
+     - ``make bench-turnaround`` on the RTL of commit ``c92cd8e``, 764
+       answers over the twelve bench runs, in real time (the core bench reads 10.02
+       over 1451 answers, its far ends changing RX_DATA at the clock edge)
    * - hold watchdog
      - 65,536 core cycles
      - 65,773 cycles from the Data FIS's SOF
