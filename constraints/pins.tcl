@@ -34,8 +34,8 @@ set_max_delay 15.0 -to $status_outputs
 # holds unused outside shift mode. The delay keeps the ports constrained.
 set_input_delay -clock clk_core 0.0 [get_ports {scan_in[*]}]
 
-# scan_out carries the last flop of each chain through a gate that test_mode
-# opens, and has no use outside shift mode, so it gets the status outputs' treatment: no outside budget, and a bound
+# scan_out carries the last flop of each chain, which has no use outside shift
+# mode, so it gets the status outputs' treatment: no outside budget, and a bound
 # from register to pad of two core cycles.
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay -clock clk_core -max 0.0 $scan_outputs

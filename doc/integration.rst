@@ -263,9 +263,7 @@ The rising-edge flops are swapped for scan flops after the floorplan and
 stitched by location after global placement into six chains from
 ``scan_in[i]`` to ``scan_out[i]``. A lock-up latch stands where
 a chain changes clock domain, and the stages of each synchronizer follow one
-another in one chain. ``scan_out[i]`` shows the chain's last flop only while
-``test_mode`` is high (an AND gate stands in front of each pad), and reads
-low in normal operation and BIST. The stitching step prints each chain's length, lock-up
+another in one chain. The stitching step prints each chain's length, lock-up
 latches and clock domains in its log (``build/flow/5_1_stitch.log``), and
 your test patterns must be made from that layout's netlist. ``make
 scan-flush`` shifts a pattern through every chain of the placed netlist.

@@ -879,11 +879,7 @@ shift holding scan data, so the tester holds ``rst_n`` low for at least 16
 registers before normal operation. The SRAM contents are not kept through
 scan: a clock edge at the switch may write a word, so the chip treats the
 buffers as empty after reset.
-``scan_out`` is tied low in the RTL until the chains are stitched. The
-stitching puts an AND gate with ``test_mode`` in front of each ``scan_out``
-pad, so a chain's last flop drives its pad only while ``test_mode`` is high,
-and in normal operation and BIST the pads stay low and switch no board
-load.
+``scan_out`` is tied low in the RTL until the chains are stitched.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -12,7 +12,6 @@ set chain_count   6
 set latch_master  sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 set tie_high_pin  L_HI
-set out_gate_master sg13g2_and2_1
 set test_clock_pad u_pad_test_clk
 set reset_pad     u_pad_rst_n
 
@@ -529,12 +528,6 @@ foreach net [$block getNets] {
 }
 set latch_cell [$db findMaster $latch_master]
 set tie_cell   [$db findMaster $tie_high_master]
-set out_gate_cell [$db findMaster $out_gate_master]
-set test_mode_pad [$block findInst u_pad_test_mode]
-if {$test_mode_pad eq "NULL" || [[$test_mode_pad findITerm p2c] getNet] eq "NULL"} {
-  error "no core-side test_mode net to gate scan_out with"
-}
-set test_mode_net [[$test_mode_pad findITerm p2c] getNet]
 set old_out_nets {}
 
 proc output_net {inst} {
@@ -607,16 +600,6 @@ foreach chain $chains port $best_order {
     $inst setDoNotTouch $held
     set previous $name
   }
-  # test_mode gates scan_out, so that in normal operation and BIST the pad
-  # stays low and the chain's last flop does not switch the pad's load.
-  # test_mode is static in every mode, so the gate adds no path from an input.
-  set out_gate [odb::dbInst_create $block $out_gate_cell scan_out_gate_$port]
-  $out_gate setLocation {*}[[$block findInst [lindex $chain end]] getLocation]
-  $out_gate setPlacementStatus PLACED
-  [$out_gate findITerm A] connect $net
-  [$out_gate findITerm B] connect $test_mode_net
-  set net [odb::dbNet_create $block scan_out_gated_$port]
-  [$out_gate findITerm X] connect $net
   set out_pin [$out_pad($port) findITerm c2p]
   if {[$out_pin getNet] ne "NULL"} {
     lappend old_out_nets [$out_pin getNet]
@@ -712,7 +695,6 @@ foreach port $ports {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq $latch_master)
-          || ($pin eq "A" && [string match scan_out_gate_* [$inst getName]])
           || ([string match u_pad_scan_out_* [$inst getName]] && $pin eq "c2p")} {
         lappend loads $inst
       }
@@ -740,10 +722,6 @@ foreach port $ports {
       error "scan chain $port: loops at $name"
     }
     set visited($name) 1
-    if {[string match scan_out_gate_* $name]} {
-      set net [[$inst findITerm X] getNet]
-      continue
-    }
     set net [[$inst findITerm Q] getNet]
     if {[[$inst getMaster] getName] eq $latch_master} {
       continue

@@ -296,12 +296,6 @@ proc chain_loads {net} {
       if {$pin eq "SCD" || ($master eq $latch_master && $pin eq "D")
           || ([string match u_pad_scan_out_* [$inst getName]] && $pin eq "c2p")} {
         lappend found $iterm
-      } elseif {$pin eq "A" && [string match scan_out_gate_* [$inst getName]]} {
-        # the gate that test_mode puts in front of the scan_out pad
-        set output [$inst findITerm X]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
       } elseif {[cell_kind $master] in {buffer inverter}} {
         set output [$inst findITerm [expr {[cell_kind $master] eq "buffer" ? "X" : "Y"}]]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {

@@ -80,9 +80,6 @@ def trace(instances, loads):
                     if pin == "SCD" or (master == LATCH and pin == "D") or (
                             name.startswith("u_pad_scan_out_") and pin == "c2p"):
                         found.append((name, pin, inverted))
-                    elif name.startswith("scan_out_gate_") and pin == "A":
-                        # the gate that test_mode puts in front of the scan_out pad
-                        queue.append((pins.get("X"), inverted))
                     elif kind(master) == "buffer" and pin == "A":
                         queue.append((pins.get("X"), inverted))
                     elif kind(master) == "inverter" and pin == "A":

@@ -84,6 +84,15 @@ to = ["u_core.u_spi_target.*"]
 modes = ["func", "bist"]
 reason = "the SPI target's reset is released with SCK stopped and spi_cs_n high; its shift logic is also held in reset by spi_cs_n"
 
+# Outside shift mode each scan output shows a chain's last flop, of whatever
+# domain, on a pad that nothing reads; it has no function there.
+[[crossing]]
+scheme = "other"
+from = ["u_core.*"]
+to = ["scan_out"]
+modes = ["func", "bist"]
+reason = "a scan output carries data only in shift mode, where every flop runs on clk_test"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -184,8 +193,9 @@ name = "scan_in*"
 modes = ["func", "bist"]
 input_ns = [0.0, 0.0]
 
-# Nor has scan_out, whose output delay there is zero; test_mode holds it low
-# there through the gate in front of each pad.
+# Nor has scan_out, whose output delay there is zero. A chain may end on a flop
+# whose clock is stopped in that mode (the BIST collars' in func), and the
+# port is then timed by the SDC's bound from register to pad alone.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "bist"]
