@@ -6,10 +6,15 @@ that the Interface, the Specification and the requirements allow: three
 at port resets, two at a frame's start and end, one in the receive
 decoder across a reset, two on the host link and one at a silent drive.
 Each was first shown by a new test of the core unit bench failing on that
-RTL, then mended at its cause, and the test passed. The mends went into
-one new layout of the whole chip (commit ``506511e``, the respin flow
-unchanged), which was signed off again. No ECO or metal change was made,
-so no ECO script is left in the tree for them.
+RTL, then mended at its cause, and the test passed. The mends went into a
+new layout of the whole chip (commit ``506511e``, the respin flow
+unchanged), which was signed off again. Fault 8 was mended there for
+non-data frames only; its mend for drive Data FISes followed (commit
+``3389b6c``), with a HOLDA mend that the bench run ``hold`` then asked for
+(commit ``c92cd8e``). These went into one more layout from synthesis, of
+commit ``c92cd8e``, the current one, signed off below. A gate on the scan
+outputs for power was tried on top of it and not kept. No ECO or metal
+change was made, so no ECO script is left in the tree for them.
 
 Faults, tests and mends
 -----------------------
@@ -47,9 +52,11 @@ fault  group and case              before                                       
        time from the pins          10.39 in 360 trials)                         PASS, worst 6.97
 7      ``switch``: drive 1 reset   FAIL host receives each cut frame at most    A cut frame is stored as a Data FIS, never
        while its FIS moves up      once (20 in all); register 132 bit 9 set     resent. PASS, one cut frame, bit 9 clear
-8      ``host_first``: four        FAIL each host FIS follows at most the one   The host port takes turns in LINK_IDLE,
-       drives stream non-data      drive FIS that won the collision (232 went   except behind drive Data FISes. PASS (0
-       FISes, the host sends one   first)                                       went first)
+8      ``host_first``: four        FAIL each host FIS follows at most the one   The host port takes turns in LINK_IDLE:
+       drives stream non-data      drive FIS that won the collision (232 went   after a frame of its own it answers the
+       FISes, then Data FISes,     first); on the RTL of ``8394f89``, 92 drive  host's X_RDY first, also behind drive
+       the host sends one FIS for  Data FISes went first                        Data FISes. PASS (0 went first in both)
+       each drive
 9      ``switch``: drive 0 answers FAIL port-15 request answered (100,000       A host non-data FIS waits at most 65,536
        no X_RDY, a port-15 request cycles); FAIL FIS for drive 1 delivered      core cycles for room at its drive, then is
        waits behind its FISes                                                   dropped with SError bit 9. PASS
@@ -62,6 +69,65 @@ after SOF; the sign-off bench's link model never sends one there and
 counted 7 whole cycles. The fault case gave 11.2 cycles, which this bench
 did not reach (its worst before the mend was 10.45 in an earlier, smaller
 sweep).
+
+Fault 8 behind drive Data FISes
+-------------------------------
+
+The first mend of fault 8 kept the port's turn whenever a drive Data FIS
+waited for the host link (``data_request``). An earlier trial of giving
+way there failed the bench runs ``workload``, ``collision`` and
+``data_hold``; that trial's change was not kept, so the cause of those
+failures is not known. Commit ``3389b6c`` drops the exception: after a
+frame of its own, the host port answers the host's X_RDY first in every
+case. A new case of group ``host_first`` has four drives send 24 Data
+FISes of 100 Dwords each while the host queues one FIS for each drive:
+on the RTL of ``8394f89`` the first host FIS waited behind 92 of them
+(FAIL), with the change each follows at most the one that won the
+collision (0 went first, PASS), and all 96 reach the host whole and in
+order. The forwarding model's turn rule changed with it; ``make model``
+passed all six runs and ``make model-broken`` caught every broken variant
+and reached every case. The bench runs ``workload``, ``collision`` and
+``data_hold`` passed with it, and their counts of host commands failed
+on R_ERR (0, 3 and 5) equal those of ``8394f89``.
+
+HOLDA after a short release of HOLD
+-----------------------------------
+
+With that change alone, the bench run ``hold`` failed: HOLD to HOLDA took
+13 transmit cycles on the host link. A trace at the host PHY showed the
+host end its HOLD for one Dword (R_IP) and hold again; the host port saw
+the gap only in an ALIGN slot, so its HOLDA went on as CONT junk and the
+new HOLD got no HOLDA primitive until the next gap. Any port can meet
+this at that phase; the old frame order never put a gap there. Commit
+``c92cd8e`` has the transmit back end note such a gap while it sends HOLDA
+as junk and send HOLDA again. A new edge unit bench case holds, releases
+for one Dword placed around an ALIGN pair and holds again, 20 times:
+before the mend 6 of 20 got no HOLDA within 40 cycles (FAIL), after it
+the worst was 5.15 cycles (PASS). With both commits all twelve bench runs
+pass, and ``hold`` reads 7 cycles at worst on every link.
+
+Scan outputs and power, tried and not kept
+------------------------------------------
+
+The sign-off instance power of the layout of ``506511e`` showed 1.89 mW in
+three scan output pads (``u_pad_scan_out_1`` 1.11 mW, ``_2`` 0.41 mW,
+``_0`` 0.37 mW): each chain's last flop drives its pad straight, and with
+that placement those flops were busy data flops whose toggles switched the
+pads' 5 pF board load in the workload. Commit ``1bcf8be`` put an AND gate
+with ``test_mode``, static in every mode, in front of each scan output
+pad (a first try with ``scan_en`` failed shift slack, ``scan_en`` to
+``scan_out[2]`` at -2.32 ns). Its trial build passed ``make scan-flush``,
+``make check-floorplan`` and ``signoff run --only
+slack,clocks,electrical,power,crossings,structure,rtl`` at 113.54 mW, the
+pads at 0.005 mW. ``make signoff SIGNOFF_ARGS=--record`` in a clean
+clone of ``1bcf8be`` then ended SIGNOFF FAIL: 27 passed, the exceptions
+check failed (the ``set_max_delay`` to ``scan_out`` in constraints/pins.tcl
+matched no path once ``test_mode`` held the pads low), and the power goal
+stayed open at 113.54 mW. Its layout carried 1,826 hold cells against the
+respin's target of at most 1,800, where the layout of ``c92cd8e`` carries
+1,537. Commit ``b4018ab`` reverted the gate; the cause of the 289 further
+hold cells was not found. The scan output pads of the current layout draw
+0.75 mW at the workload.
 
 Weaknesses left
 ---------------
@@ -79,9 +145,13 @@ These were found by reasoning or by the tests and are not mended:
   reset comes then.
 - The 4b test delays only drive 0's core-to-edge wires; the edge-to-core
   direction is not delay-tested.
-- Host FISes still wait behind a stream of drive Data FISes (design review
-  C9). Giving way to the host there failed the bench runs ``workload``,
-  ``collision`` and ``data_hold``.
+- A host Data FIS taken in the host's turn for a drive whose own Data FIS
+  waits for the host link is refused with R_ERR, as the Specification
+  says; host writes behind streaming reads of the same drive are not
+  staged.
+- The HOLDA mend sends HOLDA again only for a gap in the far end's HOLD
+  that the synchronizer passes on; a gap shorter than a transmit cycle
+  that it misses altogether is not tested.
 - ``bist_mode`` clears the decoder's line state, so a far end waiting
   under CONT across BIST is not recovered.
 - The wait of fault 9 applies to each waiting FIS, so every further FIS
@@ -90,58 +160,73 @@ These were found by reasoning or by the tests and are not mended:
 Unit and function runs
 ----------------------
 
-At commit ``506511e`` (merged RTL): ``make unit-core`` 138 checks passed,
-``make unit-edges`` 125, ``make unit-shared`` 100, ``make
-unit-core-mutants`` every mutant caught. ``signoff run signoff/sata_pm.toml
---only lock,design,bench,coverage,mutants``: all five passed, survivors
-15, 16, 19, 108 and 109 as before. ``make bench-turnaround``: twelve bench
-runs BENCH PASS, SYNC at worst 9.64 transmit cycles after the answer at
-the receive pins, over 764 answers.
+At commit ``506511e`` (first layout): ``make unit-core`` 138 checks
+passed, ``make unit-edges`` 125, ``make unit-shared`` 100, ``make
+unit-core-mutants`` every mutant caught; ``signoff run --only
+lock,design,bench,coverage,mutants`` passed all five.
 
-Layout
-------
+On the RTL of commit ``c92cd8e`` (current layout): ``make unit-core`` 145
+checks passed, ``make unit-edges`` 126, ``make unit-shared`` 100, ``make
+unit-core-mutants`` every mutant caught, ``make model`` all six runs,
+``make model-broken`` every variant caught and every case reached, and
+``make bench-all`` twelve of twelve. ``make bench-turnaround``: SYNC at
+worst 9.64 transmit cycles after the answer at the receive pins, over 764
+answers. CI (``.ci/run``, HOME unset) passed its four parts at commit
+``1bcf8be``, whose RTL and benches are those of ``c92cd8e``.
 
-The flow ran unchanged from synthesis on the merged RTL. A trial build of
-the same commit, judged by ``signoff run --only
-slack,clocks,electrical,power,crossings,structure,rtl``, passed all seven
-checks: setup +0.536 ns, hold +0.069 ns, crossings 21 of 21 (the new
-READY-to-line-reset crossing included), power 114.99 mW.
+Layouts
+-------
 
-=====================================  ===================  ===================
-figure                                 respin (aa03ef6)     mends (506511e)
-=====================================  ===================  ===================
-setup, slow corner                     +0.347 ns            +0.536 ns
-hold, fast corner                      +0.070 ns            +0.069 ns
-power at the workload (goal 112 mW)    112.15 mW            114.99 mW
-=====================================  ===================  ===================
+The flow ran unchanged from synthesis each time.
 
-The power goal is missed by more than before. The power classes of this
-layout were not read, so the cause of the 2.84 mW is not known, and no
-power attempt was made on it. The goal stays listed in signoff/pending.
+=====================================  ================  ================  ================
+figure                                 respin (aa03ef6)  mends (506511e)   mends (c92cd8e)
+=====================================  ================  ================  ================
+setup, slow corner                     +0.347 ns         +0.536 ns         +0.691 ns
+hold, fast corner                      +0.070 ns         +0.069 ns         +0.084 ns
+power at the workload (goal 112 mW)    112.15 mW         114.99 mW         114.60 mW
+hold cells (target at most 1,800)      1,508             1,336             1,537
+synthesized cells                      33,173            32,657            32,702
+cell area (sign-off)                   942,066 um2       950,809 um2       956,597 um2
+wire length (sign-off)                 3,896,332 um      3,957,693 um      4,000,787 um
+=====================================  ================  ================  ================
+
+On the current layout the power classes (``make respin-measure``) are:
+clock tree, muxes and gates 12.25 mW, registers with their clock pins
+30.04 mW, logic 2.39 mW, hold cells 0.51 mW, other repair buffers 0.73
+mW, SRAM instances and access charge 67.50 mW, PHYs 0.43 mW and pads 0.75
+mW. Against the respin layout the clock tree grew by 1.21 mW and the
+registers by 0.51 mW; the pads were not a class of that record. No power
+attempt that was kept was made on it; the goal stays listed in
+signoff/pending.
 
 Sign-off
 --------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
-``8b34c80`` with an empty build folder (12:12 to 13:08 UTC, 55 minutes,
+``c92cd8e`` with an empty build folder (16:20 to 17:17 UTC, 57 minutes,
 ``FLOW_THREADS=6``) ended ``SIGNOFF OPEN sata_pm (not signed off): 28
 passed; open: goals; not applicable: frozen, rebuilt, levels, faults,
 record``. The one open item is the listed power goal, ``fail power_mw:
-114.99 (at most 112)``. DRC with the kit's extra rules found 0 violations,
-LVS passed 26 of 26, slack 57 of 57 (setup +0.536 ns, hold +0.069 ns),
+114.6 (at most 112)``. DRC with the kit's extra rules found 0 violations,
+LVS passed 26 of 26, slack 57 of 57 (setup +0.691 ns, hold +0.084 ns),
 clocks 21 of 21, electrical 28 of 28, crossings 21 of 21, gatesim 24 of
 24, bench 17 of 17, and equiv, rtl, coverage, mutants (90%, survivors 15,
-16, 19, 108, 109), power and ir passed (workload drop 0.46%). The other
-goals passed: 32,657 synthesized cells, 950,809 um2 of cells, host link
-use 97.07% and 97.77%. All ten own checks passed (utilization 48.41%,
-SRAM clock pairs at both corners). runs/signoff.csv holds its figures.
+16, 19, 108, 109), power and ir passed (workload drop 0.465%). The other
+goals passed: 32,702 synthesized cells, 956,597 um2 of cells, host link
+use 97.07% and 97.73%. All eleven own checks passed (utilization 48.55%,
+SRAM clock pairs at both corners). runs/signoff.csv holds its figures,
+and ``doc/layout_mends.png`` is this layout (``flow/picture.tcl`` on
+``8_finish.def``, scaled down by two). The tree of commit ``b4018ab``
+builds the same layout, since it differs from ``c92cd8e`` only in
+documents and records.
 
-The finished DEF and netlist are byte for byte those of the trial build
-of ``506511e``, where ``make equivalence-routed`` gave ``Verdict:
-EQUIVALENT (exit 0)`` and ``doc/layout_mends.png`` was drawn
-(``flow/picture.tcl`` on ``8_finish.def``, scaled down by two). The power
-virus was recomposed on the sign-off build at 123.29 mW; its drop at 1.25
-times and the grid current check had not finished when this record was
-written, so they are not run for this layout. ``signoff run
-signoff/sata_pm.toml --release`` was not run, since an item is open. CI
-(``.ci/run``, HOME unset) passed its four parts at commit ``7226a3a``.
+On that sign-off build: the power virus recomposed at 122.84 mW (``make
+virus-compose``); ``make ir-virus-spots`` gave a drop of 7.19 mV (0.599%)
+on VDD and 6.71 mV (0.559%) on VSS at 1.25 times the 121.66 mW that the
+core grid carries, against 24 mV, worst at drive 2's transmit SRAM; ``make
+em-virus`` passed, every segment and via of the grid within its DC limit
+(worst 32.86% of it); ``make check-spares`` passed (0.97% of the cell
+area); ``make respin-measure`` counted 1,537 hold cells (18,717 um2).
+``signoff run signoff/sata_pm.toml --release`` was not run, since an item
+is open. ``make handoff`` was not run alone.
