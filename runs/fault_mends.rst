@@ -172,7 +172,8 @@ unit-core-mutants`` every mutant caught, ``make model`` all six runs,
 ``make bench-all`` twelve of twelve. ``make bench-turnaround``: SYNC at
 worst 9.64 transmit cycles after the answer at the receive pins, over 764
 answers. CI (``.ci/run``, HOME unset) passed its four parts at commit
-``1bcf8be``, whose RTL and benches are those of ``c92cd8e``.
+``1bcf8be`` and again at ``826bc6a``, whose RTL and benches are those of
+``c92cd8e``.
 
 Layouts
 -------
