@@ -254,6 +254,18 @@ module core_far_end #(
   bit          answer_ok;
   int          wait_count;
 
+  // Turn-taking as a Serial ATA link layer does it, off unless gap_max is
+  // set: after each exchange this end sends SYNC for gap_min to gap_max
+  // slots without looking at the link, and then raises X_RDY for a queued
+  // frame even while the other end sends X_RDY, yielding only in SEND_READY.
+  int          gap_min;
+  int          gap_max;
+  int          gap_count;
+  state_t      last_state;
+  // A slow end: it answers X_RDY only after xrdy_delay slots of it.
+  int          xrdy_delay;
+  int          xrdy_seen;
+
   // Primitive suppression, off unless the testbench sets use_cont. An ALIGN
   // pair goes into the junk every 256 Dwords, and the junk then goes on
   // without the held primitive, as the multiplier's own transmitter does.
@@ -276,6 +288,12 @@ module core_far_end #(
     last_sent   = SYNC;
     repeats     = 0;
     junk_count  = 0;
+    gap_min     = 0;
+    gap_max     = 0;
+    gap_count   = 0;
+    last_state  = IDLE;
+    xrdy_delay  = 0;
+    xrdy_seen   = 0;
   end
 
   task automatic put_prim(input logic [31:0] prim);
@@ -294,13 +312,30 @@ module core_far_end #(
 
     if (!enable) begin
       state = IDLE;
+      gap_count = 0;
     end else begin
+      if (state == IDLE && last_state != IDLE && gap_max > 0) begin
+        gap_count = gap_min + $urandom_range(gap_max - gap_min);
+      end
+      if (seen_prim == X_RDY) begin
+        xrdy_seen++;
+      end else begin
+        xrdy_seen = 0;
+      end
+      last_state = state;
       case (state)
         IDLE: begin
           put_prim(SYNC);
-          if (seen_prim == X_RDY && (IS_HOST || send_queue.size() == 0)) begin
-            state = TAKE_READY;
-            put_prim(R_RDY);
+          if (gap_count > 0) begin
+            gap_count--;
+          end else if (gap_max > 0 && send_queue.size() != 0) begin
+            state = SEND_READY;
+            put_prim(X_RDY);
+          end else if (seen_prim == X_RDY && (IS_HOST || send_queue.size() == 0)) begin
+            if (xrdy_seen > xrdy_delay) begin
+              state = TAKE_READY;
+              put_prim(R_RDY);
+            end
           end else if (send_queue.size() != 0) begin
             state = SEND_READY;
             put_prim(X_RDY);

@@ -2068,6 +2068,190 @@ module core_unit_tb;
     end
   endtask
 
+  // The host's turn after an X_RDY collision that it lost. The host sends
+  // SYNC for gap_min to gap_max slots after each exchange and then X_RDY, as
+  // a Serial ATA link layer may, up to the 20 slots that Link turnaround
+  // gives it. Its FIS must follow the one drive frame that won the
+  // collision (Interface, Where requests meet).
+  task automatic host_turn(input bit data, input int gap_min, input int gap_max);
+    dword_queue_t command;
+    dword_queue_t sent[4][$];
+    int      drive_before[4];
+    int      host_before;
+    int      total;
+    int      raised_at;
+    int      sent_at;
+    int      found;
+    realtime raised_time;
+    realtime sent_time;
+    bit      raised;
+    string   sends;
+    string   frame;
+    sends = data ? "12 Data FISes of 100 to 300 Dwords each" : "60 FISes of 1 to 7 Dwords each";
+    frame = data ? "Data FIS" : "FIS";
+    $display("-- host FIS after %0d to %0d SYNC slots, while four drives send %s", gap_min, gap_max, sends);
+    idle(2000);
+    host_before = received_count(4);
+    for (int d = 0; d < 4; d++) begin
+      drive_before[d] = received_count(d);
+    end
+    u_host.gap_min = gap_min;
+    u_host.gap_max = gap_max;
+    total = 0;
+    for (int n = 0; n < (data ? 12 : 60); n++) begin
+      for (int d = 0; d < 4; d++) begin
+        dword_queue_t words;
+        int length;
+        length = data ? 100 + int'($urandom(seed) % 201) : 1 + int'($urandom(seed) % 7);
+        seed++;
+        words = data ? data_fis(0, length) : short_fis(0, length, 8'h34);
+        sent[d].push_back(words);
+        send(d, words, 1'b0);
+        total++;
+      end
+    end
+    repeat (688) @(posedge core_clk);  // 5 us
+    command = register_h2d(0, 8'hEC);
+    send(4, command, 1'b0);
+    raised  = 1'b0;
+    sent_at = -1;
+    for (int i = 0; i < 400000 && sent_at < 0; i++) begin
+      @(posedge core_clk);
+      if (!raised && u_host.state == u_host.SEND_READY) begin
+        raised      = 1'b1;
+        raised_at   = received_count(4);
+        raised_time = $realtime;
+      end
+      if (raised && u_host.state == u_host.SEND_FRAME) begin
+        sent_at   = received_count(4);
+        sent_time = $realtime;
+      end
+    end
+    if (raised && sent_at >= 0) begin
+      $display("host FIS sent after %0d drive frames and %.2f us from its first X_RDY", sent_at - raised_at,
+               (sent_time - raised_time) / 1000.0);
+    end
+    check(raised && sent_at >= 0 && sent_at - raised_at <= 1,
+          $sformatf("host FIS after %0d to %0d SYNC slots follows at most the one drive %s that won the collision (%0d went first)",
+                    gap_min, gap_max, frame, (raised && sent_at >= 0) ? sent_at - raised_at : -1));
+    wait_received(4, host_before + total, 400000);
+    found = 0;
+    for (int i = host_before; i < received_count(4); i++) begin
+      dword_queue_t got;
+      got = received_words(4, i);
+      for (int d = 0; d < 4; d++) begin
+        if (sent[d].size() > 0 && got[0][11:8] == 4'(d) && same_words(got, upstream_copy(sent[d][0], d))) begin
+          void'(sent[d].pop_front());
+          found++;
+          break;
+        end
+      end
+    end
+    check(found == total, $sformatf("each drive's frames reach the host whole and in order (%0d of %0d)", found, total));
+    wait_received(0, drive_before[0] + 1, 20000);
+    check(received_count(0) == drive_before[0] + 1 && same_words(received_words(0, drive_before[0]), command),
+          "drive 0 receives the host FIS");
+    u_host.gap_min = 0;
+    u_host.gap_max = 0;
+  endtask
+
+  task automatic test_host_turn();
+    host_turn(1'b0, 2, 3);
+    host_turn(1'b0, 20, 20);
+  endtask
+
+  // The same while the drives stream Data FISes. A drive Data FIS that
+  // waits for the host link goes before the host's FIS unless the host's
+  // X_RDY comes within 4 cycles (Specification, Link control), so these
+  // cases fail: a listed miss, kept out of the group "all".
+  task automatic test_host_turn_data();
+    host_turn(1'b1, 2, 3);
+    host_turn(1'b1, 20, 20);
+  endtask
+
+  // Drive 2 is slow to answer X_RDY. Five host FISes for it fill its
+  // transmit buffer and put the fifth at the head of the host receive
+  // buffer; the host then has a 600-Dword Data FIS for drive 0, and drive 2
+  // a 34-Dword Data FIS for the host. Each FIS must be delivered, and the
+  // waits must stay far inside the hold watchdog (Specification, Hold
+  // watchdog), with no FIS dropped.
+  task automatic test_head_cycle();
+    dword_queue_t fises[5];
+    dword_queue_t host_data;
+    dword_queue_t drive_data;
+    int          start_count[5];
+    int          cycles;
+    int          up_at;
+    int          down_at;
+    int          drops;
+    bit          answered;
+    bit          intact;
+    logic [31:0] value;
+    $display("-- slow drive 2, five host FISes for it, a host Data FIS for drive 0 and drive 2's Data FIS");
+    idle(2000);
+    write_register(4'd0, 16'd1, 32'hFFFF_FFFF);
+    write_register(4'd2, 16'd1, 32'hFFFF_FFFF);
+    for (int p = 0; p < 5; p++) begin
+      start_count[p] = received_count(p);
+    end
+    u_drive2.xrdy_delay = 2000;
+    for (int n = 0; n < 5; n++) begin
+      fises[n] = short_fis(2, 3, 8'h27);
+      send(4, fises[n], 1'b0);
+    end
+    wait_answers(4, answers_ok(4) + answers_err(4) + 5, 20000);
+    idle(200);
+    host_data = data_fis(0, 600);
+    send(4, host_data, 1'b0);
+    idle(2000);
+    drive_data = data_fis(0, 34);
+    send(2, drive_data, 1'b0);
+    cycles  = 0;
+    up_at   = -1;
+    down_at = -1;
+    drops   = 0;
+    while (cycles < 100000 && (received_count(2) < start_count[2] + 5 || up_at < 0 || down_at < 0)) begin
+      @(posedge core_clk);
+      cycles++;
+      if (dut.u_switch.room_timeout != 4'd0 || dut.u_switch.hold_timeout) begin
+        drops++;
+      end
+      if (up_at < 0 && received_count(4) > start_count[4]) begin
+        up_at = cycles;
+      end
+      if (down_at < 0 && received_count(0) > start_count[0]) begin
+        down_at = cycles;
+      end
+    end
+    $display("drive 2 Data FIS at the host after %0d core cycles, host Data FIS at drive 0 after %0d, last FIS at drive 2 after %0d",
+             up_at, down_at, cycles);
+    check(up_at >= 0 && up_at < 16384,
+          $sformatf("drive 2's Data FIS reaches the host within a quarter of the hold watchdog (%0d core cycles)", up_at));
+    check(down_at >= 0 && down_at < 16384,
+          $sformatf("host Data FIS reaches drive 0 within a quarter of the hold watchdog (%0d core cycles)", down_at));
+    check(drops == 0, $sformatf("no FIS dropped or ended by the hold watchdog (%0d)", drops));
+    intact = (received_count(2) == start_count[2] + 5);
+    for (int n = 0; n < 5 && intact; n++) begin
+      intact = same_words(received_words(2, start_count[2] + n), fises[n]);
+    end
+    check(intact, $sformatf("drive 2 receives the five host FISes intact and in order (%0d)", received_count(2) - start_count[2]));
+    check(received_count(0) == start_count[0] + 1 && same_words(received_words(0, start_count[0]), host_data),
+          "drive 0 receives the host Data FIS intact");
+    intact = 1'b0;
+    for (int i = start_count[4]; i < received_count(4); i++) begin
+      if (same_words(received_words(4, i), upstream_copy(drive_data, 2))) begin
+        intact = 1'b1;
+      end
+    end
+    check(intact, "host receives drive 2's Data FIS intact");
+    u_drive2.xrdy_delay = 0;
+    idle(2000);
+    read_register(4'd2, 16'd1, value, answered);
+    check(answered && !value[9], $sformatf("drive 2 SError bit 9 stays clear (%08x)", value));
+    read_register(4'd0, 16'd1, value, answered);
+    check(answered && !value[10], $sformatf("drive 0 SError bit 10 stays clear (%08x)", value));
+  endtask
+
   // ---------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------
@@ -2148,6 +2332,15 @@ module core_unit_tb;
     if (only == "all" || only == "host_first") begin
       test_host_first();
       test_host_first_data();
+    end
+    if (only == "all" || only == "host_turn") begin
+      test_host_turn();
+    end
+    if (only == "all" || only == "head_cycle") begin
+      test_head_cycle();
+    end
+    if (only == "host_turn_data") begin
+      test_host_turn_data();
     end
 
     check(gray_jumps == 0 && gray_steps > 0,
