@@ -369,18 +369,23 @@ exists but has not yet been seen to pass, or does not yet stage the case. An
        host, so host writes can wait while drives stream reads.
      - moderate
      - The host port takes turns in LINK_IDLE: after a frame of its own it
-       answers the host's X_RDY first, also while a drive Data FIS waits
-       for the host link (Specification, Link control).
-     - ``make unit-core UNIT_CORE_TEST=host_first``: four drives send 60
-       non-data FISes each, then 24 Data FISes of 100 Dwords each, and
-       every host FIS follows at most the one drive FIS that won the
-       collision (232 non-data FISes went first on the RTL of ``d1d2208``
-       and 92 Data FISes on that of ``8394f89``, 0 after). All twelve bench
-       runs pass with it. A host
-       Data FIS for a drive whose own Data FIS waits is refused, as the
-       Specification says; host writes behind streaming reads of the same
-       drive are not staged.
-     - covered now
+       answers the host's X_RDY first, and after a collision that the host
+       lost it waits up to 48 core cycles for that X_RDY, but only 4 while a
+       drive Data FIS waits for the host link (Specification, Link control).
+       Waiting longer there would let a host Data FIS in for a drive that
+       sends its own, which is refused; the bench run ``workload`` failed
+       on two such refusals in a trial without the cut (commit
+       ``1d78a6a``).
+     - ``make unit-core UNIT_CORE_TEST=host_first`` (host X_RDY at once
+       after SYNC): every host FIS follows at most the one drive FIS or
+       Data FIS that won the collision. ``UNIT_CORE_TEST=host_turn`` (host
+       X_RDY 2 to 3 or 20 slots after SYNC, drives sending non-data FISes):
+       1 went first, against 231 on the RTL of ``3a548a3``.
+       ``UNIT_CORE_TEST=host_turn_data``, the same with drives streaming
+       Data FISes, fails: 46 drive Data FISes went first. A host Data FIS
+       for a drive whose own Data FIS waits is refused, as the Specification
+       says.
+     - open
    * - C10
      - Nothing said what happens when the host ends a held Data FIS with
        SYNC.

@@ -201,8 +201,9 @@ state          sends               leaves when
 LINK_IDLE      SYNC                the far end sends X_RDY and the port can take a frame, on
                                    the host link in the host's turn (R_RDY, to RECV_READY); a
                                    frame waits and, on a drive link, the drive is not sending
-                                   X_RDY, or on the host link it is the port's turn or 4 cycles
-                                   have passed (X_RDY, to XMIT_READY)
+                                   X_RDY, or on the host link it is the port's turn, or 4 cycles
+                                   have passed, 48 after a collision that the host lost unless a
+                                   drive Data FIS waits (X_RDY, to XMIT_READY)
 XMIT_READY     X_RDY               R_RDY (to XMIT_FRAME, or to XMIT_DONE with nothing left to
                                    send); on a drive link also X_RDY from the drive (yield, to
                                    LINK_IDLE); nothing left to send, or WTRM (XMIT_DONE)
@@ -231,16 +232,23 @@ the host link (``data_request``). It then raises its own X_RDY no earlier
 than 4 core cycles after it entered LINK_IDLE, because a host that has just
 answered R_OK may send a single SYNC Dword before its X_RDY, and that SYNC
 can pass the primitive filter. In XMIT_READY the host port never yields, so
-it wins every X_RDY collision and the host's FIS follows its frame. While
-the host port cannot take a frame it sends its own over the host's X_RDY.
+it wins every X_RDY collision. A host X_RDY that it sees there, in a single
+sample, while it can take a frame, is a collision that the host lost. After
+the frame that won it the port waits up to 48 core cycles (26.2 Dword
+slots) in LINK_IDLE for the host's X_RDY before it raises its own, so the
+host's FIS follows that frame. The 48 cycles cover the 20 slots that Link
+turnaround gives the host for its X_RDY after SYNC, an ALIGN pair and the
+receive path. A drive Data FIS that waits for the host link
+(``data_request``) cuts the wait to the 4 cycles, and so does a host port
+that cannot take a frame, which then sends its own over the host's X_RDY.
 A host Data FIS taken in the host's turn for a drive whose own Data FIS
-waits for the host link is refused (Data FISes); under the command protocol
-a drive does not send a Data FIS while the host sends it one. The 4-cycle
-wait also comes before a drive Data FIS that follows a frame of the port's
-own. The core unit bench's group ``host_first``, in which four drives
-stream Data FISes, counts the host port's next X_RDY at worst 11.86
-transmit cycles after the host's SYNC, inside the 12 slots that Link
-turnaround gives that step.
+waits for the host link is refused (Data FISes), and the host fails that
+command; under the command protocol a drive does not send a Data FIS while
+the host sends it one. The 4-cycle wait also comes before a drive Data FIS
+that follows a frame of the port's own. The core unit bench's group
+``host_first``, in which four drives stream Data FISes, counts the host
+port's next X_RDY at worst 11.86 transmit cycles after the host's SYNC,
+inside the 12 slots that Link turnaround gives that step.
 
 While ``data_request`` is asserted, a drive port's link control first sends
 the frames already in its transmit buffer, which the host queued before the
@@ -301,7 +309,8 @@ R_IP. When the far end gives up on a frame in RECV_WAIT with SYNC before its
 answer is known, the answer still due is dropped when it comes, and the port
 takes no new frame (answers no X_RDY) until then. A port can therefore take
 a frame only while its receive buffer and descriptor queue have room and no
-answer is still due.
+answer is still due, and the host port only once every earlier host frame
+has left its descriptor queue (No head-of-line wait).
 
 The link control counts the core cycles in which ``data_request`` is
 asserted, the drive's X_RDY is seen and the port cannot take a frame, all
@@ -562,11 +571,20 @@ A drive that stops answering X_RDY therefore holds port 15 and the other
 drives for at most one watchdog period for each FIS queued for it, and the
 host can then reset that drive's link through its SControl.
 
+The host port takes a host frame only once every earlier host frame has
+left the host receive buffer's descriptor queue, so a FIS that waits at the
+head keeps the host's next X_RDY waiting, never a host Data FIS behind it.
+Such a Data FIS would hold the host link, while the drive that the head
+waits for takes nothing until its own Data FIS to the host is answered. The
+host link instead carries the drives' frames up meanwhile, and room comes
+as given under Hold watchdog.
+
 X_RDY collisions
 ~~~~~~~~~~~~~~~~
 
 On the host link the multiplier is the device end and wins. The host's FIS
-waits until the multiplier's frame has gone. On a drive link the multiplier
+follows the multiplier's frame, or a drive Data FIS that waits for the host
+link, as given under Link control. On a drive link the multiplier
 is the host end and yields. The drive's frame is received first, and the
 multiplier's FIS for that drive waits in the transmit buffer. A host Data
 FIS for that drive waits as well, with the host held, as given under Data
@@ -1480,7 +1498,8 @@ at the head of the host receive buffer for room in its drive's transmit
 buffer (No head-of-line wait). Room comes once the FIS at the head of that
 buffer has been delivered or dropped, which takes at most its four sends and
 the drive's own FISes in between (the second row), 4 + 9 = 13 exchanges of
-the table above, or 22.2 us. The watchdog is 21 times that, so a drive that
+the table above, or 22.2 us, with a drive Data FIS to the host, which the
+free host link carries, on top. The watchdog is 21 times that, so a drive that
 follows the protocol never meets it and the throughput figures are
 unchanged.
 

@@ -18,25 +18,25 @@ Chip top ``sata_pm``
 ``sata_pm`` holds the pad ring (kit I/O cells on every site that is not a
 PHY's), the five PHY macros and ``pm_core``. Its ports are the pads:
 
-=====================  =====  ==========  ======================================
-port                   dir    pad cell    use
-=====================  =====  ==========  ======================================
-refclk                 in     IOPadIn     25 MHz PLL reference, host PHY only
-rst_n                  in     IOPadIn     chip reset, asynchronous
-bist_mode              in     IOPadIn     memory BIST mode, static
-spi_sck                in     IOPadIn     SPI clock, mode 0
-spi_cs_n               in     IOPadIn     SPI select
-spi_mosi               in     IOPadIn     SPI data in
-spi_miso               out    IOPadOut4mA SPI data out (driven low while idle)
-led[4:0]               out    IOPadOut4mA link LEDs, led[0] host
-drive_power_en[3:0]    out    IOPadOut4mA drive power enables
-drive_present_n[3:0]   in     IOPadIn     drive presence, asynchronous
-test_clk               in     IOPadIn     scan clock
-test_mode              in     IOPadIn     scan mode, static
-scan_en                in     IOPadIn     scan shift enable
-scan_in[5:0]           in     IOPadIn     scan chain inputs
-scan_out[5:0]          out    IOPadOut4mA scan chain outputs
-=====================  =====  ==========  ======================================
+=====================  =====  ===========  ======================================
+port                   dir    pad cell     use
+=====================  =====  ===========  ======================================
+refclk                 in     IOPadIn      25 MHz PLL reference, host PHY only
+rst_n                  in     IOPadIn      chip reset, asynchronous
+bist_mode              in     IOPadIn      memory BIST mode, static
+spi_sck                in     IOPadIn      SPI clock, mode 0
+spi_cs_n               in     IOPadIn      SPI select
+spi_mosi               in     IOPadIn      SPI data in
+spi_miso               out    IOPadOut4mA  SPI data out (driven low while idle)
+led[4:0]               out    IOPadOut4mA  link LEDs, led[0] host
+drive_power_en[3:0]    out    IOPadOut4mA  drive power enables
+drive_present_n[3:0]   in     IOPadIn      drive presence, asynchronous
+test_clk               in     IOPadIn      scan clock
+test_mode              in     IOPadIn      scan mode, static
+scan_en                in     IOPadIn      scan shift enable
+scan_in[5:0]           in     IOPadIn      scan chain inputs
+scan_out[5:0]          out    IOPadOut4mA  scan chain outputs
+=====================  =====  ===========  ======================================
 
 The supply pads (``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``,
 ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``) are instantiated with
@@ -489,7 +489,9 @@ The descriptor queue of a drive port is one ring of ``DESCRIPTOR_DEPTH`` + 1
 entries. It takes a frame's marker while fewer entries are in use than the
 fill limit, which is ``DESCRIPTOR_DEPTH``, or ``DESCRIPTOR_DEPTH`` + 1 while
 ``reserve_open`` is asserted. The same limit, with the markers not yet
-taken counted in, sets ``rx_can_accept``.
+taken counted in, sets ``rx_can_accept``. In the host port
+``rx_can_accept`` also needs the descriptor queue and the marker FIFO
+empty, so the host port takes a frame only once every earlier one has left.
 
 The switch withdraws ``data_request`` once a host Data FIS has waited
 65,536 cycles in DOWN_REQUEST. It still takes a grant for four more

@@ -16,6 +16,11 @@ commit ``c92cd8e``, the current one, signed off below. A gate on the scan
 outputs for power was tried on top of it and not kept. No ECO or metal
 change was made, so no ECO script is left in the tree for them.
 
+Two faults left after those mends, the host's turn after an X_RDY
+collision and a wait cycle behind the head of the host receive buffer,
+were mended in commit ``1d78a6a`` and laid out again from synthesis. That
+layout is the current one; no ECO or metal change was made for it either.
+
 Faults, tests and mends
 -----------------------
 
@@ -57,9 +62,10 @@ fault  group and case              before                                       
        FISes, then Data FISes,     first); on the RTL of ``8394f89``, 92 drive  host's X_RDY first, also behind drive
        the host sends one FIS for  Data FISes went first                        Data FISes. PASS (0 went first in both)
        each drive
-9      ``switch``: drive 0 answers FAIL port-15 request answered (100,000       A host non-data FIS waits at most 65,536
-       no X_RDY, a port-15 request cycles); FAIL FIS for drive 1 delivered      core cycles for room at its drive, then is
-       waits behind its FISes                                                   dropped with SError bit 9. PASS
+9      ``switch``: drive 0         FAIL port-15 request answered (100,000       A host non-data FIS waits at most 65,536
+       answers no X_RDY, a         cycles); FAIL FIS for drive 1 delivered      core cycles for room at its drive, then is
+       port-15 request waits                                                    dropped with SError bit 9. PASS
+       behind its FISes
 =====  ==========================  ===========================================  ============================================
 
 The Interface and the Specification changed with each mend where they
@@ -105,6 +111,52 @@ for one Dword placed around an ALIGN pair and holds again, 20 times:
 before the mend 6 of 20 got no HOLDA within 40 cycles (FAIL), after it
 the worst was 5.15 cycles (PASS). With both commits all twelve bench runs
 pass, and ``hold`` reads 7 cycles at worst on every link.
+
+Host turn and the head of the host receive buffer
+-------------------------------------------------
+
+Both tests are groups of the core unit bench, whose far ends can now send
+SYNC for a set number of slots after each exchange before they raise X_RDY
+(even while the other end sends X_RDY, yielding only after it), and can
+answer X_RDY late. "Before" is the RTL of ``3a548a3``, "after" that of
+``1d78a6a``.
+
+=====  ==========================  ===========================================  ============================================
+fault  group and case              before                                       mend, and after
+=====  ==========================  ===========================================  ============================================
+8      ``host_turn``: four drives  FAIL host FIS after 2 to 3 SYNC slots        The host port notes a host X_RDY seen in
+       send 60 FISes of 1 to 7     follows at most the one drive FIS that won   XMIT_READY while it can take a frame, and
+       Dwords; 5 us later the      the collision (231 went first); the same     after the winning frame waits up to 48
+       host queues one FIS and     after 20 SYNC slots (232)                    core cycles for the host's X_RDY, 4 while
+       sends SYNC for 2 to 3, or                                                a drive Data FIS waits. PASS (1 went
+       20, slots before X_RDY                                                   first, 0.63 and 0.75 us)
+10     ``head_cycle``: drive 2     FAIL drive 2's Data FIS at the host and the  The host port takes a frame only once every
+       answers X_RDY after 2,000   host Data FIS at drive 0 after 64,656 and    earlier host frame has left its descriptor
+       slots, five host FISes for  64,506 core cycles; one FIS dropped by the   queue. PASS: 161 and 5,126 cycles, none
+       it, a 600-Dword host Data   watchdog, 4 of 5 delivered, drive 2 SError   dropped, all delivered, bits 9 and 10
+       FIS for drive 0, then a     bit 9 set                                    clear
+       34-Dword drive 2 Data FIS
+=====  ==========================  ===========================================  ============================================
+
+A probe of ``host_turn`` with longer gaps passed at 22 and 24 SYNC slots
+and failed at 26 and more, so the 48 cycles cover the 20 slots that Link
+turnaround gives the host with 4 to spare.
+
+The first form of the host turn waited 48 cycles also while a drive Data
+FIS waited for the host link. With it, group ``host_turn`` passed in the
+Data FIS case as well, but the chip bench run ``workload`` failed: at the
+end of its power-virus window two host Data FISes, for ports 3 and 2, were
+refused with R_ERR. A trace showed the host's frame taken with
+``data_request`` high and the target drive's own Data FIS arriving 250 ns
+later, the case in which the Specification refuses the host's Data FIS.
+The bench's virus has drives send Data FISes to the host while the host
+sends Data FISes to them, which the command protocol does not do, and it
+fails any host command refused there. The kept form waits only 4 cycles
+while a drive Data FIS waits; all twelve bench runs pass with it.
+Group ``host_turn_data`` (drives streaming Data FISes of 100 to 300
+Dwords, host gaps of 2 to 3 and 20 slots) therefore fails before and
+after: 45 and 46 drive Data FISes went first on ``3a548a3``, 46 and 46 on
+``1d78a6a``. It is kept as a listed miss and runs only on its own.
 
 Scan outputs and power, tried and not kept
 ------------------------------------------
@@ -156,6 +208,14 @@ These were found by reasoning or by the tests and are not mended:
   under CONT across BIST is not recovered.
 - The wait of fault 9 applies to each waiting FIS, so every further FIS
   for a silent drive adds another 476.6 us.
+- While drives stream Data FISes to the host, a host FIS whose X_RDY comes
+  later than 4 core cycles after the host port enters LINK_IDLE waits
+  until no drive Data FIS waits for the host link (group
+  ``host_turn_data`` fails, a listed miss). Design review C9 stays open.
+- The host port holds one host frame at a time, so while a host FIS waits
+  for room at a drive the host's next FIS, for any port, waits in X_RDY
+  rather than in the host receive buffer. No throughput case was run with
+  it beyond the twelve bench runs.
 
 Unit and function runs
 ----------------------
