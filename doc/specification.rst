@@ -1655,8 +1655,8 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - host link use upstream
      - 95% or more
      - 97.73%
-     - bench run ``workload`` on the RTL of commit ``c92cd8e``, where the
-       host takes its turn behind drive Data FISes too (97.77% at 7ada331)
+     - bench run ``workload`` on the RTL of commit ``1d78a6a`` (97.77% at
+       7ada331)
    * - host-link gap of a host Data FIS
      - 108 slots or less (Throughput)
      - 61.9 mean, 65 worst
@@ -1664,14 +1664,14 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - HOLD to HOLDA, whole chip
      - 10 cycles or less
      - 7 cycles
-     - bench run ``hold`` on the RTL of commit ``c92cd8e``, 431 HOLDs on
+     - bench run ``hold`` on the RTL of commit ``1d78a6a``, 431 HOLDs on
        five links, 59 of them against an ALIGN pair
    * - HOLD to HOLDA, core in real time from the pins
      - 10 cycles or less
-     - 6.97 cycles
-     - ``make unit-core`` on the RTL of commit ``c92cd8e``, group
+     - 6.98 cycles
+     - ``make unit-core`` on the RTL of commit ``1d78a6a``, group
        ``frame_start``, 360 HOLDs right after SOF on five ports and 120 later in the frame
-       (6.70 cycles)
+       (6.68 cycles)
    * - HOLD to HOLDA, edge units alone
      - 10 cycles or less
      - 6.55 cycles
@@ -1683,14 +1683,14 @@ the RTL; its gatesim check ran them on the routed netlist as well.
        ALIGN pair
    * - turnaround to SYNC, from the answer at the receive pins
      - 11 transmit cycles or less
-     - 9.64 cycles
-     - ``make bench-turnaround`` on the RTL of commit ``c92cd8e``, 764
-       answers over the twelve bench runs, in real time (the core bench reads 10.02
-       over 1451 answers, its far ends changing RX_DATA at the clock edge)
+     - 9.63 cycles
+     - ``make bench-turnaround`` on the RTL of commit ``1d78a6a``, 764
+       answers over the twelve bench runs, in real time (the core bench reads 10.12
+       over 1946 answers, its far ends changing RX_DATA at the clock edge)
    * - hold watchdog
      - 65,536 core cycles
-     - 65,773 cycles from the Data FIS's SOF
-     - bench run ``data_hold``
+     - 65,775 cycles from the Data FIS's SOF
+     - bench run ``data_hold`` on the RTL of commit ``1d78a6a``
    * - power-virus window
      - none
      - 457,202 to 497,202 ns

@@ -12,7 +12,7 @@ unchanged), which was signed off again. Fault 8 was mended there for
 non-data frames only; its mend for drive Data FISes followed (commit
 ``3389b6c``), with a HOLDA mend that the bench run ``hold`` then asked for
 (commit ``c92cd8e``). These went into one more layout from synthesis, of
-commit ``c92cd8e``, the current one, signed off below. A gate on the scan
+commit ``c92cd8e``, which was signed off as well. A gate on the scan
 outputs for power was tried on top of it and not kept. No ECO or metal
 change was made, so no ECO script is left in the tree for them.
 
@@ -176,10 +176,10 @@ clone of ``1bcf8be`` then ended SIGNOFF FAIL: 27 passed, the exceptions
 check failed (the ``set_max_delay`` to ``scan_out`` in constraints/pins.tcl
 matched no path once ``test_mode`` held the pads low), and the power goal
 stayed open at 113.54 mW. Its layout carried 1,826 hold cells against the
-respin's target of at most 1,800, where the layout of ``c92cd8e`` carries
+respin's target of at most 1,800, where the layout of ``c92cd8e`` carried
 1,537. Commit ``b4018ab`` reverted the gate; the cause of the 289 further
-hold cells was not found. The scan output pads of the current layout draw
-0.75 mW at the workload.
+hold cells was not found. The pads of the layout of ``c92cd8e`` drew 0.75
+mW at the workload, those of the current layout 1.83 mW.
 
 Weaknesses left
 ---------------
@@ -225,7 +225,7 @@ passed, ``make unit-edges`` 125, ``make unit-shared`` 100, ``make
 unit-core-mutants`` every mutant caught; ``signoff run --only
 lock,design,bench,coverage,mutants`` passed all five.
 
-On the RTL of commit ``c92cd8e`` (current layout): ``make unit-core`` 145
+On the RTL of commit ``c92cd8e`` (previous layout): ``make unit-core`` 145
 checks passed, ``make unit-edges`` 126, ``make unit-shared`` 100, ``make
 unit-core-mutants`` every mutant caught, ``make model`` all six runs,
 ``make model-broken`` every variant caught and every case reached, and
@@ -235,59 +235,72 @@ answers. CI (``.ci/run``, HOME unset) passed its four parts at commit
 ``1bcf8be`` and again at ``826bc6a``, whose RTL and benches are those of
 ``c92cd8e``.
 
+On the RTL of commit ``1d78a6a`` (current layout): ``make unit-core`` 159
+checks passed, ``make unit-edges`` 126, ``make unit-shared`` 100, ``make
+unit-core-mutants`` every mutant caught, and ``make bench-all`` twelve of
+twelve (host link use 97.07% down and 97.73% up, 431 HOLDs answered within
+7 cycles, the hold watchdog at 65,775 cycles). ``make bench-turnaround``:
+SYNC at worst 9.63 transmit cycles after the answer at the receive pins,
+over 764 answers. ``make unit-core UNIT_CORE_TEST=host_turn_data`` failed
+2 of its 15 checks, as listed above. ``make model`` was not run again;
+the model did not change.
+
 Layouts
 -------
 
 The flow ran unchanged from synthesis each time.
 
-=====================================  ================  ================  ================
-figure                                 respin (aa03ef6)  mends (506511e)   mends (c92cd8e)
-=====================================  ================  ================  ================
-setup, slow corner                     +0.347 ns         +0.536 ns         +0.691 ns
-hold, fast corner                      +0.070 ns         +0.069 ns         +0.084 ns
-power at the workload (goal 112 mW)    112.15 mW         114.99 mW         114.60 mW
-hold cells (target at most 1,800)      1,508             1,336             1,537
-synthesized cells                      33,173            32,657            32,702
-cell area (sign-off)                   942,066 um2       950,809 um2       956,597 um2
-wire length (sign-off)                 3,896,332 um      3,957,693 um      4,000,787 um
-=====================================  ================  ================  ================
+=====================================  ================  ================  ================  ================
+figure                                 respin (aa03ef6)  mends (506511e)   mends (c92cd8e)   mends (1d78a6a)
+=====================================  ================  ================  ================  ================
+setup, slow corner                     +0.347 ns         +0.536 ns         +0.691 ns         +0.483 ns
+hold, fast corner                      +0.070 ns         +0.069 ns         +0.084 ns         +0.038 ns
+power at the workload (goal 112 mW)    112.15 mW         114.99 mW         114.60 mW         115.23 mW
+hold cells (target at most 1,800)      1,508             1,336             1,537             1,699
+synthesized cells                      33,173            32,657            32,702            32,735
+cell area (sign-off)                   942,066 um2       950,809 um2       956,597 um2       952,743 um2
+wire length (sign-off)                 3,896,332 um      3,957,693 um      4,000,787 um      3,916,046 um
+=====================================  ================  ================  ================  ================
 
-On the current layout the power classes (``make respin-measure``) are:
-clock tree, muxes and gates 12.25 mW, registers with their clock pins
-30.04 mW, logic 2.39 mW, hold cells 0.51 mW, other repair buffers 0.73
-mW, SRAM instances and access charge 67.50 mW, PHYs 0.43 mW and pads 0.75
-mW. Against the respin layout the clock tree grew by 1.21 mW and the
-registers by 0.51 mW; the pads were not a class of that record. No power
-attempt that was kept was made on it; the goal stays listed in
-signoff/pending.
+On the current layout (``1d78a6a``) the power classes (``make
+respin-measure``) are: clock tree, muxes and gates 11.79 mW, registers
+with their clock pins 30.06 mW, logic 2.40 mW, hold cells 0.50 mW, other
+repair buffers 0.72 mW, SRAM instances and access charge 67.50 mW, PHYs
+0.43 mW and pads 1.83 mW. Against the layout of ``c92cd8e`` the pads grew
+by 1.08 mW (0.75 mW there) and the clock tree shrank by 0.46 mW; the
+cause of the pads' growth was not looked into, beyond the earlier finding
+that each scan chain's last flop drives its output pad straight. No power
+attempt was made on it; the goal stays listed in signoff/pending.
 
 Sign-off
 --------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
-``c92cd8e`` with an empty build folder (16:20 to 17:17 UTC, 57 minutes,
+``1d78a6a`` with an empty build folder (22:11 to 23:07 UTC, 56 minutes,
 ``FLOW_THREADS=6``) ended ``SIGNOFF OPEN sata_pm (not signed off): 28
 passed; open: goals; not applicable: frozen, rebuilt, levels, faults,
 record``. The one open item is the listed power goal, ``fail power_mw:
-114.6 (at most 112)``. DRC with the kit's extra rules found 0 violations,
-LVS passed 26 of 26, slack 57 of 57 (setup +0.691 ns, hold +0.084 ns),
+115.23 (at most 112)``. DRC with the kit's extra rules found 0 violations,
+LVS passed 26 of 26, slack 57 of 57 (setup +0.483 ns, hold +0.038 ns),
 clocks 21 of 21, electrical 28 of 28, crossings 21 of 21, gatesim 24 of
 24, bench 17 of 17, and equiv, rtl, coverage, mutants (90%, survivors 15,
-16, 19, 108, 109), power and ir passed (workload drop 0.465%). The other
-goals passed: 32,702 synthesized cells, 956,597 um2 of cells, host link
-use 97.07% and 97.73%. All eleven own checks passed (utilization 48.55%,
+16, 19, 108, 109), power and ir passed (workload drop 0.464%). The other
+goals passed: 32,735 synthesized cells, 952,743 um2 of cells, host link
+use 97.07% and 97.73%. All eleven own checks passed (utilization 48.45%,
 SRAM clock pairs at both corners). runs/signoff.csv holds its figures,
 and ``doc/layout_mends.png`` is this layout (``flow/picture.tcl`` on
-``8_finish.def``, scaled down by two). The tree of commit ``b4018ab``
-builds the same layout, since it differs from ``c92cd8e`` only in
-documents and records.
+``8_finish.def``, scaled down by two).
 
-On that sign-off build: the power virus recomposed at 122.84 mW (``make
-virus-compose``); ``make ir-virus-spots`` gave a drop of 7.19 mV (0.599%)
-on VDD and 6.71 mV (0.559%) on VSS at 1.25 times the 121.66 mW that the
-core grid carries, against 24 mV, worst at drive 2's transmit SRAM; ``make
-em-virus`` passed, every segment and via of the grid within its DC limit
-(worst 32.86% of it); ``make check-spares`` passed (0.97% of the cell
-area); ``make respin-measure`` counted 1,537 hold cells (18,717 um2).
-``signoff run signoff/sata_pm.toml --release`` was not run, since an item
-is open. ``make handoff`` was not run alone.
+On that sign-off build: the power virus recomposed at 123.50 mW (``make
+virus-compose``); ``make ir-virus-spots`` gave a drop of 7.18 mV (0.598%)
+on VDD and 6.72 mV (0.560%) on VSS at 1.25 times the 121.24 mW that the
+core grid carries, against 24 mV; ``make em-virus`` passed, every segment
+and via of the grid within its DC limit (worst 32.25% of it); ``make
+check-spares`` passed (0.97% of the cell area); ``make respin-measure``
+counted 1,699 hold cells (22,524 um2). ``signoff run signoff/sata_pm.toml
+--release`` was not run, since an item is open. ``make handoff`` was not
+run alone.
+
+The sign-off of the layout of ``c92cd8e`` before it ended the same way
+(28 passed, power 114.60 mW, setup +0.691 ns, hold +0.084 ns; virus
+122.84 mW, drop 0.599% and 0.559%, 1,537 hold cells).
