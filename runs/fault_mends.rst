@@ -243,7 +243,8 @@ twelve (host link use 97.07% down and 97.73% up, 431 HOLDs answered within
 SYNC at worst 9.63 transmit cycles after the answer at the receive pins,
 over 764 answers. ``make unit-core UNIT_CORE_TEST=host_turn_data`` failed
 2 of its 15 checks, as listed above. ``make model`` was not run again;
-the model did not change.
+the model did not change. CI (``.ci/run``, HOME unset) passed its four
+parts at commit ``447dee7`` in 13 minutes.
 
 Layouts
 -------
