@@ -146,9 +146,14 @@ The first form of the host turn waited 48 cycles also while a drive Data
 FIS waited for the host link. With it, group ``host_turn`` passed in the
 Data FIS case as well, but the chip bench run ``workload`` failed: at the
 end of its power-virus window two host Data FISes, for ports 3 and 2, were
-refused with R_ERR. A trace showed the host's frame taken with
-``data_request`` high and the target drive's own Data FIS arriving 250 ns
-later, the case in which the Specification refuses the host's Data FIS.
+refused with R_ERR. A trace (a throwaway copy of the RTL with display
+statements) showed the host's frame taken at 496.98 us with
+``data_request`` high: a Data FIS for drive 3, whose own Data FIS had
+waited in its port since 477.48 us. Drive port 3 refused it 250 ns later,
+once its port field was known; the Data FIS for drive 2 went the same way
+at 532.99 us. That is the case in which the Specification refuses the
+host's Data FIS. (The message of commit ``1d78a6a`` says the drive's Data
+FIS came 250 ns later; the trace read again shows it waited before.)
 The bench's virus has drives send Data FISes to the host while the host
 sends Data FISes to them, which the command protocol does not do, and it
 fails any host command refused there. The kept form waits only 4 cycles
