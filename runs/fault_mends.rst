@@ -217,6 +217,10 @@ These were found by reasoning or by the tests and are not mended:
   later than 4 core cycles after the host port enters LINK_IDLE waits
   until no drive Data FIS waits for the host link (group
   ``host_turn_data`` fails, a listed miss). Design review C9 stays open.
+- The host port takes a lost collision from one sample of the
+  synchronized primitive code, so a code that passes through X_RDY
+  between two others (R_ERR to R_RDY, for one) can set it, and the port
+  then waits up to 48 cycles once for nothing. Not tested.
 - The host port holds one host frame at a time, so while a host FIS waits
   for room at a drive the host's next FIS, for any port, waits in X_RDY
   rather than in the host receive buffer. No throughput case was run with
