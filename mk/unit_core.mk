@@ -35,8 +35,8 @@ UNIT_CORE_MODELS := \
 	-v $(UNIT_CORE_CELLS)/sg13g2_stdcell.v
 
 # run one group with UNIT_CORE_TEST=basic, errors, markers, throughput, switch,
-# capture, frame_start, resets, cont_reset, host_first, host_turn or head_cycle;
-# host_turn_data, a listed miss that fails, runs only on its own
+# capture, frame_start, resets, cont_reset, host_first, host_turn, head_cycle or
+# host_turn_data
 UNIT_CORE_TEST ?= all
 
 .PHONY: unit-core

@@ -2074,7 +2074,7 @@ module core_unit_tb;
   // gives it. Its FIS must follow the one drive frame that won the
   // collision (Interface, Where requests meet).
   task automatic host_turn(input bit data, input int gap_min, input int gap_max);
-    dword_queue_t command;
+    dword_queue_t command[4];
     dword_queue_t sent[4][$];
     int      drive_before[4];
     int      host_before;
@@ -2089,7 +2089,7 @@ module core_unit_tb;
     string   frame;
     sends = data ? "12 Data FISes of 100 to 300 Dwords each" : "60 FISes of 1 to 7 Dwords each";
     frame = data ? "Data FIS" : "FIS";
-    $display("-- host FIS after %0d to %0d SYNC slots, while four drives send %s", gap_min, gap_max, sends);
+    $display("-- four host FISes after %0d to %0d SYNC slots, while four drives send %s", gap_min, gap_max, sends);
     idle(2000);
     host_before = received_count(4);
     for (int d = 0; d < 4; d++) begin
@@ -2110,30 +2110,37 @@ module core_unit_tb;
         total++;
       end
     end
-    repeat (688) @(posedge core_clk);  // 5 us
-    command = register_h2d(0, 8'hEC);
-    send(4, command, 1'b0);
-    raised  = 1'b0;
-    sent_at = -1;
-    for (int i = 0; i < 400000 && sent_at < 0; i++) begin
-      @(posedge core_clk);
-      if (!raised && u_host.state == u_host.SEND_READY) begin
-        raised      = 1'b1;
-        raised_at   = received_count(4);
-        raised_time = $realtime;
+    // 5 us later a host FIS for drive 0, and one for each next drive 3 us
+    // after the one before has started
+    repeat (688) @(posedge core_clk);
+    for (int k = 0; k < 4; k++) begin
+      command[k] = register_h2d(k, 8'hEC);
+      send(4, command[k], 1'b0);
+      raised  = 1'b0;
+      sent_at = -1;
+      for (int i = 0; i < 400000 && sent_at < 0; i++) begin
+        @(posedge core_clk);
+        if (!raised && u_host.state == u_host.SEND_READY) begin
+          raised      = 1'b1;
+          raised_at   = received_count(4);
+          raised_time = $realtime;
+        end
+        if (raised && u_host.state == u_host.SEND_FRAME) begin
+          sent_at   = received_count(4);
+          sent_time = $realtime;
+        end
       end
-      if (raised && u_host.state == u_host.SEND_FRAME) begin
-        sent_at   = received_count(4);
-        sent_time = $realtime;
+      if (raised && sent_at >= 0) begin
+        $display("host FIS for drive %0d sent after %0d drive frames and %.2f us from its first X_RDY", k,
+                 sent_at - raised_at, (sent_time - raised_time) / 1000.0);
+      end
+      check(raised && sent_at >= 0 && sent_at - raised_at <= 1,
+            $sformatf("host FIS for drive %0d after %0d to %0d SYNC slots follows at most the one drive %s that won the collision (%0d went first)",
+                      k, gap_min, gap_max, frame, (raised && sent_at >= 0) ? sent_at - raised_at : -1));
+      if (k < 3) begin
+        repeat (413) @(posedge core_clk);  // 3 us
       end
     end
-    if (raised && sent_at >= 0) begin
-      $display("host FIS sent after %0d drive frames and %.2f us from its first X_RDY", sent_at - raised_at,
-               (sent_time - raised_time) / 1000.0);
-    end
-    check(raised && sent_at >= 0 && sent_at - raised_at <= 1,
-          $sformatf("host FIS after %0d to %0d SYNC slots follows at most the one drive %s that won the collision (%0d went first)",
-                    gap_min, gap_max, frame, (raised && sent_at >= 0) ? sent_at - raised_at : -1));
     wait_received(4, host_before + total, 400000);
     found = 0;
     for (int i = host_before; i < received_count(4); i++) begin
@@ -2148,9 +2155,11 @@ module core_unit_tb;
       end
     end
     check(found == total, $sformatf("each drive's frames reach the host whole and in order (%0d of %0d)", found, total));
-    wait_received(0, drive_before[0] + 1, 20000);
-    check(received_count(0) == drive_before[0] + 1 && same_words(received_words(0, drive_before[0]), command),
-          "drive 0 receives the host FIS");
+    for (int d = 0; d < 4; d++) begin
+      wait_received(d, drive_before[d] + 1, 20000);
+      check(received_count(d) == drive_before[d] + 1 && same_words(received_words(d, drive_before[d]), command[d]),
+            $sformatf("drive %0d receives the host FIS", d));
+    end
     u_host.gap_min = 0;
     u_host.gap_max = 0;
   endtask
@@ -2160,12 +2169,11 @@ module core_unit_tb;
     host_turn(1'b0, 20, 20);
   endtask
 
-  // The same while the drives stream Data FISes. A drive Data FIS that
-  // waits for the host link goes before the host's FIS unless the host's
-  // X_RDY comes within 4 cycles (Specification, Link control), so these
-  // cases fail: a listed miss, kept out of the group "all".
+  // The same while the drives stream Data FISes, also with a host whose
+  // X_RDY comes 1 to 7 slots after each exchange
   task automatic test_host_turn_data();
     host_turn(1'b1, 2, 3);
+    host_turn(1'b1, 1, 7);
     host_turn(1'b1, 20, 20);
   endtask
 
@@ -2339,7 +2347,7 @@ module core_unit_tb;
     if (only == "all" || only == "head_cycle") begin
       test_head_cycle();
     end
-    if (only == "host_turn_data") begin
+    if (only == "all" || only == "host_turn_data") begin
       test_host_turn_data();
     end
 
