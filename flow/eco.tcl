@@ -123,6 +123,70 @@ unset_dont_use $slew_repair_dont_use
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+
+# Hold ends that miss the margin, one cell each
+# repair_timing pads every path that it touches up to the margin: on the
+# layout of commit 9e7b891 a single SRAM address pin 0.013 ns short of it
+# drew 85 hold cells. While few ends miss, each gets one cell at its own pin
+# instead, the smallest of the list that brings it to the margin, kept only
+# where the paths into that pin keep the setup margin. repair_timing then
+# takes whatever still misses.
+set hold_end_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_end_max 8
+proc eco_slack {delay pin} {
+  set worst 1e30
+  foreach scene [get_scenes] {
+    foreach path [find_timing_paths -path_delay $delay -scenes [get_name $scene] -to $pin -group_path_count 1] {
+      set worst [expr {min($worst, [$path slack] * 1e9)}]
+    }
+  }
+  return $worst
+}
+set hold_ends [dict create]
+foreach scene [get_scenes] {
+  foreach path [find_timing_paths -path_delay min -scenes [get_name $scene] -group_path_count [expr {$hold_end_max + 1}] \
+                  -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+    dict set hold_ends [get_full_name [get_property $path endpoint]] 1
+  }
+}
+puts "ECO: [dict size $hold_ends] hold ends below [format %.3f $eco_hold_margin] ns"
+if {[dict size $hold_ends] <= $hold_end_max} {
+  set hold_count 0
+  dict for {name unused} $hold_ends {
+    if {[catch {get_pins $name} pin] || [llength $pin] != 1} {
+      puts "ECO: hold end $name is no cell pin, left to repair"
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set location [lmap value [$inst getLocation] {expr {$value / 1000.0}}]
+    set label hold_eco_$hold_count
+    set before [eco_slack min $pin]
+    set cell_now ""
+    foreach cell $hold_end_cells {
+      if {$cell_now eq ""} {
+        insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin -buffer_cell $cell \
+          -buffer_name $label -net_name ${label}_net -location $location
+      } else {
+        replace_cell [get_cells $label] [get_lib_cells */$cell]
+      }
+      set cell_now $cell
+      set hold [eco_slack min $pin]
+      if {$hold >= $eco_hold_margin} {
+        break
+      }
+    }
+    set setup [eco_slack max $pin]
+    if {$hold < $eco_hold_margin || $setup < $setup_margin} {
+      remove_buffers [get_cells $label]
+      puts "ECO: hold end $name at [format %.3f $before] ns left to repair (hold [format %.3f $hold], setup\
+        [format %.3f $setup] ns behind $cell_now)"
+    } else {
+      puts "ECO: hold end $name from [format %.3f $before] to [format %.3f $hold] ns behind $cell_now\
+        (setup [format %.3f $setup] ns)"
+      incr hold_count
+    }
+  }
+}
 if {[worst_slack -min] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
