@@ -370,22 +370,20 @@ exists but has not yet been seen to pass, or does not yet stage the case. An
      - moderate
      - The host port takes turns in LINK_IDLE: after a frame of its own it
        answers the host's X_RDY first, and after a collision that the host
-       lost it waits up to 48 core cycles for that X_RDY, but only 4 while a
-       drive Data FIS waits for the host link (Specification, Link control).
-       Waiting longer there would let a host Data FIS in for a drive that
-       sends its own, which is refused; the bench run ``workload`` failed
-       on two such refusals in a trial without the cut (commit
-       ``1d78a6a``).
+       lost it waits up to 48 core cycles for that X_RDY, whatever frame
+       waits for the host link (Specification, Link control).
      - ``make unit-core UNIT_CORE_TEST=host_first`` (host X_RDY at once
        after SYNC): every host FIS follows at most the one drive FIS or
        Data FIS that won the collision. ``UNIT_CORE_TEST=host_turn`` (host
        X_RDY 2 to 3 or 20 slots after SYNC, drives sending non-data FISes):
        1 went first, against 231 on the RTL of ``3a548a3``.
-       ``UNIT_CORE_TEST=host_turn_data``, the same with drives streaming
-       Data FISes, fails: 46 drive Data FISes went first. A host Data FIS
-       for a drive whose own Data FIS waits is refused, as the Specification
-       says.
-     - open
+       ``UNIT_CORE_TEST=host_turn_data`` (four host FISes 3 us apart, host
+       X_RDY 2 to 3, 1 to 7 or 20 slots after SYNC, drives streaming Data
+       FISes): at most 1 went first for each, against 46, 30 and 46 for
+       the first FIS on the RTL of ``1d78a6a``. The twelve bench runs pass
+       with the locked bench's workload, which sends no host Data FIS to a
+       drive whose own Data FIS is under way.
+     - covered now
    * - C10
      - Nothing said what happens when the host ends a held Data FIS with
        SYNC.

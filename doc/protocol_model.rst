@@ -289,9 +289,9 @@ its own to send. So is the drop of a host non-data FIS that the watchdog
 ends while it waits for room at such a drive. The host's turn has no
 length in the model: after a frame of its own the host port always answers
 the host's X_RDY first, where the chip waits for it 4 core cycles, or 48
-after a collision that the host lost while no drive Data FIS waits
-(Specification, Link control). The model's host port, like the chip's,
-takes a host FIS only while it holds none.
+after a collision that the host lost (Specification, Link control). The
+model's host port, like the chip's, takes a host FIS only while it holds
+none.
 
 What it found and what was decided
 ----------------------------------

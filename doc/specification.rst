@@ -202,8 +202,8 @@ LINK_IDLE      SYNC                the far end sends X_RDY and the port can take
                                    the host link in the host's turn (R_RDY, to RECV_READY); a
                                    frame waits and, on a drive link, the drive is not sending
                                    X_RDY, or on the host link it is the port's turn, or 4 cycles
-                                   have passed, 48 after a collision that the host lost unless a
-                                   drive Data FIS waits (X_RDY, to XMIT_READY)
+                                   have passed, 48 after a collision that the host lost (X_RDY,
+                                   to XMIT_READY)
 XMIT_READY     X_RDY               R_RDY (to XMIT_FRAME, or to XMIT_DONE with nothing left to
                                    send); on a drive link also X_RDY from the drive (yield, to
                                    LINK_IDLE); nothing left to send, or WTRM (XMIT_DONE)
@@ -235,12 +235,12 @@ can pass the primitive filter. In XMIT_READY the host port never yields, so
 it wins every X_RDY collision. A host X_RDY that it sees there, in a single
 sample, while it can take a frame, is a collision that the host lost. After
 the frame that won it the port waits up to 48 core cycles (26.2 Dword
-slots) in LINK_IDLE for the host's X_RDY before it raises its own, so the
-host's FIS follows that frame. The 48 cycles cover the 20 slots that Link
-turnaround gives the host for its X_RDY after SYNC, an ALIGN pair and the
-receive path. A drive Data FIS that waits for the host link
-(``data_request``) cuts the wait to the 4 cycles, and so does a host port
-that cannot take a frame, which then sends its own over the host's X_RDY.
+slots) in LINK_IDLE for the host's X_RDY before it raises its own, whatever
+frame waits for the host link, a drive Data FIS (``data_request``)
+included, so the host's FIS follows that frame. The 48 cycles cover the 20
+slots that Link turnaround gives the host for its X_RDY after SYNC, an
+ALIGN pair and the receive path. A host port that cannot take a frame cuts
+the wait to the 4 cycles, and then sends its own over the host's X_RDY.
 A host Data FIS taken in the host's turn for a drive whose own Data FIS
 waits for the host link is refused (Data FISes), and the host fails that
 command; under the command protocol a drive does not send a Data FIS while
@@ -583,8 +583,8 @@ X_RDY collisions
 ~~~~~~~~~~~~~~~~
 
 On the host link the multiplier is the device end and wins. The host's FIS
-follows the multiplier's frame, or a drive Data FIS that waits for the host
-link, as given under Link control. On a drive link the multiplier
+follows the multiplier's frame that won, as given under Link control. On a
+drive link the multiplier
 is the host end and yields. The drive's frame is received first, and the
 multiplier's FIS for that drive waits in the transmit buffer. A host Data
 FIS for that drive waits as well, with the host held, as given under Data
