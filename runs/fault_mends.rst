@@ -18,8 +18,14 @@ change was made, so no ECO script is left in the tree for them.
 
 Two faults left after those mends, the host's turn after an X_RDY
 collision and a wait cycle behind the head of the host receive buffer,
-were mended in commit ``1d78a6a`` and laid out again from synthesis. That
-layout is the current one; no ECO or metal change was made for it either.
+were mended in commit ``1d78a6a`` and laid out again from synthesis; no
+ECO or metal change was made for it either. The host's turn behind drive
+Data FISes, left as a listed miss there, was mended in commit ``9e7b891``
+once the chip bench's workload no longer sent a drive a Data FIS while its
+own Data FIS was under way. It was laid out again from synthesis with a
+change to the routed ECO stage's hold step (commit ``3c49efa``), which is
+part of the flow, not a change to a laid-out database. That layout is the
+current one.
 
 Faults, tests and mends
 -----------------------
@@ -161,7 +167,64 @@ while a drive Data FIS waits; all twelve bench runs pass with it.
 Group ``host_turn_data`` (drives streaming Data FISes of 100 to 300
 Dwords, host gaps of 2 to 3 and 20 slots) therefore fails before and
 after: 45 and 46 drive Data FISes went first on ``3a548a3``, 46 and 46 on
-``1d78a6a``. It is kept as a listed miss and runs only on its own.
+``1d78a6a``. It was kept there as a listed miss, run only on its own,
+until its mend in ``9e7b891`` (Host turn behind drive Data FISes).
+
+Host turn behind drive Data FISes
+---------------------------------
+
+The chip bench's workload, corrected in its locked form, now sends no host
+Data FIS to a drive whose own Data FIS is under way, and has no drive send
+a Data FIS while the host sends it one, as under the command protocol. With
+that, the cut of the host's turn to 4 cycles while a drive Data FIS waits
+(``data_request``) had no case left to serve and was removed in commit
+``9e7b891``: after a collision that the host lost, the host port waits up
+to 48 core cycles for the host's X_RDY whatever frame waits. A host port
+that cannot take a frame still cuts the wait to 4 cycles. The same cut was
+the one place where the cause acted; the drive ports take the drive's
+X_RDY first and have no turn to give.
+
+Group ``host_turn_data`` now follows the failing case more closely: each
+of the four drives queues 12 Data FISes of 100 to 300 Dwords, and 5 us
+later the host queues a FIS for drive 0, then one for each next drive 3 us
+after the one before has started, with host gaps of 2 to 3, 1 to 7 and 20
+SYNC slots. It now runs in group ``all``.
+
+=====  ==========================  ===========================================  ============================================
+fault  group and case              before (RTL of ``1d78a6a``)                  after (RTL of ``9e7b891``)
+=====  ==========================  ===========================================  ============================================
+8      ``host_turn_data``          FAIL for the FIS for drive 0: 46 drive Data  PASS, 42 of 42: at most 1 drive Data FIS
+                                   FISes went first (149.57 us) with gaps of 2  first for each of the twelve host FISes
+                                   to 3 slots, 30 (99.72 us) with 1 to 7, 46    (2.81 to 4.70 us from the host's first
+                                   (161.45 us) with 20; 39 passed, 3 failed.    X_RDY, the length of the winning Data FIS)
+                                   The later FISes went at once, the drives'
+                                   Data FISes being done by then
+=====  ==========================  ===========================================  ============================================
+
+On the RTL of ``9e7b891`` the figures that the documents give did not get
+worse: the twelve bench runs pass with host link use 97.07% down and
+97.73% up, a host-link gap of a host Data FIS of 61.9 slots mean and 65
+worst, HOLD to HOLDA 7 cycles in run ``hold`` and 6.98 in the core unit
+bench, the hold watchdog at 65,775 cycles; ``make bench-turnaround`` reads
+9.63 transmit cycles over 758 answers, and group ``host_first`` 11.86
+cycles for the host port's next X_RDY.
+
+The first layout of ``9e7b891`` carried 1,855 hold cells against the
+respin's target of at most 1,800. 85 of them came from the routed ECO: one
+end, ``u_core.g_port[1].u_port.u_tx_buffer.u_sram/B_ADDR[5]``, was at
+0.037 ns on the extracted wires, below the ECO's 0.05 ns margin, and
+repair_timing padded the paths that it touched up to the margin (worst
+0.074 ns). The layout of ``1d78a6a`` had its worst end at 0.051 ns and no
+ECO hold cells. By the stage (CTS 67 and 1,207, routing 44, 7, 21 and
+424, ECO 85) against ``1d78a6a`` (88 and 1,198, then 39, 8, 33 and 333,
+ECO 0), the rest of the growth is at routing, on the SRAM BIST data and
+address pins of the transmit buffers (317 cells against 150), which are
+left to repair, as the Specification says under Clocking. Commit
+``3c49efa`` gives each of at most eight ends below the margin one cell at
+its own pin, the smallest of buf_1 and the three delay cells that reaches
+the margin where setup keeps its margin, and leaves the rest to
+repair_timing: one buf_1, that pin at 0.243 ns, worst hold 0.067 ns after
+extraction, 1,771 hold cells.
 
 Scan outputs and power, tried and not kept
 ------------------------------------------
@@ -204,8 +267,12 @@ These were found by reasoning or by the tests and are not mended:
   direction is not delay-tested.
 - A host Data FIS taken in the host's turn for a drive whose own Data FIS
   waits for the host link is refused with R_ERR, as the Specification
-  says; host writes behind streaming reads of the same drive are not
-  staged.
+  says, and the host's 48-cycle turn now makes that likelier for a host
+  that breaks the command protocol so; the chip bench's workload no
+  longer stages it during streaming reads.
+- The host's turn after a lost collision costs the host link up to 48
+  core cycles when the host does not raise X_RDY again; no bench case
+  measures host link use with such a host.
 - The HOLDA mend sends HOLDA again only for a gap in the far end's HOLD
   that the synchronizer passes on; a gap shorter than a transmit cycle
   that it misses altogether is not tested.
@@ -213,10 +280,6 @@ These were found by reasoning or by the tests and are not mended:
   under CONT across BIST is not recovered.
 - The wait of fault 9 applies to each waiting FIS, so every further FIS
   for a silent drive adds another 476.6 us.
-- While drives stream Data FISes to the host, a host FIS whose X_RDY comes
-  later than 4 core cycles after the host port enters LINK_IDLE waits
-  until no drive Data FIS waits for the host link (group
-  ``host_turn_data`` fails, a listed miss). Design review C9 stays open.
 - The host port takes a lost collision from one sample of the
   synchronized primitive code, so a code that passes through X_RDY
   between two others (R_ERR to R_RDY, for one) can set it, and the port
