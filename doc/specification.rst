@@ -166,7 +166,8 @@ the receive buffer is read once.
 The receive side tells the link control that the port may take a new frame
 while the receive buffer holds at most 240 Dwords and the descriptors in use
 plus the markers not yet taken are fewer than the fill limit. On the host
-port the limit is ``DESCRIPTOR_DEPTH``. A drive port's descriptor queue is
+port no descriptor or marker may be in use, so it holds one host frame at a
+time. A drive port's descriptor queue is
 one circular FIFO of ``DESCRIPTOR_DEPTH`` + 1 entries, whose fill limit is
 ``DESCRIPTOR_DEPTH``, or ``DESCRIPTOR_DEPTH`` + 1 while a host Data FIS
 waits for that drive (``data_request`` from the switch asserted). The extra
