@@ -1656,7 +1656,7 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - host link use upstream
      - 95% or more
      - 97.73%
-     - bench run ``workload`` on the RTL of commit ``1d78a6a`` (97.77% at
+     - bench run ``workload`` on the RTL of commit ``9e7b891`` (97.77% at
        7ada331)
    * - host-link gap of a host Data FIS
      - 108 slots or less (Throughput)
@@ -1665,12 +1665,12 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - HOLD to HOLDA, whole chip
      - 10 cycles or less
      - 7 cycles
-     - bench run ``hold`` on the RTL of commit ``1d78a6a``, 431 HOLDs on
-       five links, 59 of them against an ALIGN pair
+     - bench run ``hold`` on the RTL of commit ``9e7b891``, 431 HOLDs on
+       five links, 60 of them against an ALIGN pair
    * - HOLD to HOLDA, core in real time from the pins
      - 10 cycles or less
      - 6.98 cycles
-     - ``make unit-core`` on the RTL of commit ``1d78a6a``, group
+     - ``make unit-core`` on the RTL of commit ``9e7b891``, group
        ``frame_start``, 360 HOLDs right after SOF on five ports and 120 later in the frame
        (6.68 cycles)
    * - HOLD to HOLDA, edge units alone
@@ -1685,13 +1685,13 @@ the RTL; its gatesim check ran them on the routed netlist as well.
    * - turnaround to SYNC, from the answer at the receive pins
      - 11 transmit cycles or less
      - 9.63 cycles
-     - ``make bench-turnaround`` on the RTL of commit ``1d78a6a``, 764
+     - ``make bench-turnaround`` on the RTL of commit ``9e7b891``, 758
        answers over the twelve bench runs, in real time (the core bench reads 10.12
-       over 1946 answers, its far ends changing RX_DATA at the clock edge)
+       over 2107 answers, its far ends changing RX_DATA at the clock edge)
    * - hold watchdog
      - 65,536 core cycles
      - 65,775 cycles from the Data FIS's SOF
-     - bench run ``data_hold`` on the RTL of commit ``1d78a6a``
+     - bench run ``data_hold`` on the RTL of commit ``9e7b891``
    * - power-virus window
      - none
      - 457,202 to 497,202 ns

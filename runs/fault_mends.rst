@@ -307,7 +307,7 @@ answers. CI (``.ci/run``, HOME unset) passed its four parts at commit
 ``1bcf8be`` and again at ``826bc6a``, whose RTL and benches are those of
 ``c92cd8e``.
 
-On the RTL of commit ``1d78a6a`` (current layout): ``make unit-core`` 159
+On the RTL of commit ``1d78a6a`` (previous layout): ``make unit-core`` 159
 checks passed, ``make unit-edges`` 126, ``make unit-shared`` 100, ``make
 unit-core-mutants`` every mutant caught, and ``make bench-all`` twelve of
 twelve (host link use 97.07% down and 97.73% up, 431 HOLDs answered within
@@ -318,25 +318,45 @@ over 764 answers. ``make unit-core UNIT_CORE_TEST=host_turn_data`` failed
 the model did not change. CI (``.ci/run``, HOME unset) passed its four
 parts at commit ``447dee7`` in 13 minutes.
 
+On the RTL of commit ``9e7b891`` (current layout, ``3c49efa``): ``make
+unit-core`` 198 checks passed (group ``host_turn_data`` among them),
+``make unit-edges`` 126, ``make unit-shared`` 100, ``make
+unit-core-mutants`` every mutant caught, the twelve bench runs that ``make
+bench-all`` makes passed (run side by side by hand from the binary of
+``make bench-build``, with the same arguments; host link use
+97.07% down and 97.73% up, 431 HOLDs answered within 7 cycles, the hold
+watchdog at 65,775 cycles), and ``make bench-turnaround`` gave SYNC at
+worst 9.63 transmit cycles after the answer at the receive pins, over 758
+answers. ``make model`` was not run again; the model did not change.
+
 Layouts
 -------
 
-The flow ran unchanged from synthesis each time.
+The flow ran unchanged from synthesis each time, but for the routed ECO
+stage's hold step of ``3c49efa`` in the last column.
 
-=====================================  ================  ================  ================  ================
-figure                                 respin (aa03ef6)  mends (506511e)   mends (c92cd8e)   mends (1d78a6a)
-=====================================  ================  ================  ================  ================
-setup, slow corner                     +0.347 ns         +0.536 ns         +0.691 ns         +0.483 ns
-hold, fast corner                      +0.070 ns         +0.069 ns         +0.084 ns         +0.038 ns
-power at the workload (goal 112 mW)    112.15 mW         114.99 mW         114.60 mW         115.23 mW
-hold cells (target at most 1,800)      1,508             1,336             1,537             1,699
-synthesized cells                      33,173            32,657            32,702            32,735
-cell area (sign-off)                   942,066 um2       950,809 um2       956,597 um2       952,743 um2
-wire length (sign-off)                 3,896,332 um      3,957,693 um      4,000,787 um      3,916,046 um
-=====================================  ================  ================  ================  ================
+=====================================  ================  ================  ================  ================  ================
+figure                                 respin (aa03ef6)  mends (506511e)   mends (c92cd8e)   mends (1d78a6a)   mends (3c49efa)
+=====================================  ================  ================  ================  ================  ================
+setup, slow corner                     +0.347 ns         +0.536 ns         +0.691 ns         +0.483 ns         +0.507 ns
+hold, fast corner                      +0.070 ns         +0.069 ns         +0.084 ns         +0.038 ns         +0.048 ns
+power at the workload (goal 112 mW)    112.15 mW         114.99 mW         114.60 mW         115.23 mW         113.61 mW
+hold cells (target at most 1,800)      1,508             1,336             1,537             1,699             1,771
+synthesized cells                      33,173            32,657            32,702            32,735            32,708
+cell area (sign-off)                   942,066 um2       950,809 um2       956,597 um2       952,743 um2       948,438 um2
+wire length (sign-off)                 3,896,332 um      3,957,693 um      4,000,787 um      3,916,046 um      3,928,870 um
+=====================================  ================  ================  ================  ================  ================
 
-On the current layout (``1d78a6a``) the power classes (``make
-respin-measure``) are: clock tree, muxes and gates 11.79 mW, registers
+On the current layout (``3c49efa``) the power classes (``make
+respin-measure``) are: clock tree, muxes and gates 12.04 mW, registers
+with their clock pins 30.13 mW, logic 2.33 mW, hold cells 0.49 mW, other
+repair buffers 0.75 mW, SRAM instances and access charge 67.45 mW, PHYs
+0.41 mW and pads 0.01 mW. Against the layout of ``1d78a6a`` the pads fell
+by 1.82 mW and the clock tree grew by 0.25 mW; the pads' share changes with
+which flops end the scan chains, and was not examined further. No power
+attempt was made on it; the goal stays listed in signoff/pending.
+
+On the layout of ``1d78a6a`` the power classes were: clock tree, muxes and gates 11.79 mW, registers
 with their clock pins 30.06 mW, logic 2.40 mW, hold cells 0.50 mW, other
 repair buffers 0.72 mW, SRAM instances and access charge 67.50 mW, PHYs
 0.43 mW and pads 1.83 mW. Against the layout of ``c92cd8e`` the pads grew
@@ -349,30 +369,37 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
-``1d78a6a`` with an empty build folder (22:11 to 23:07 UTC, 56 minutes,
+``3c49efa`` with an empty build folder (01:11 to 02:06 UTC, 55 minutes,
 ``FLOW_THREADS=6``) ended ``SIGNOFF OPEN sata_pm (not signed off): 28
 passed; open: goals; not applicable: frozen, rebuilt, levels, faults,
 record``. The one open item is the listed power goal, ``fail power_mw:
-115.23 (at most 112)``. DRC with the kit's extra rules found 0 violations,
-LVS passed 26 of 26, slack 57 of 57 (setup +0.483 ns, hold +0.038 ns),
+113.61 (at most 112)``. DRC with the kit's extra rules found 0 violations,
+LVS passed 26 of 26, slack 57 of 57 (setup +0.507 ns, hold +0.048 ns),
 clocks 21 of 21, electrical 28 of 28, crossings 21 of 21, gatesim 24 of
 24, bench 17 of 17, and equiv, rtl, coverage, mutants (90%, survivors 15,
-16, 19, 108, 109), power and ir passed (workload drop 0.464%). The other
-goals passed: 32,735 synthesized cells, 952,743 um2 of cells, host link
-use 97.07% and 97.73%. All eleven own checks passed (utilization 48.45%,
+16, 19, 108, 109), power and ir passed (workload drop 0.465%). The other
+goals passed: 32,708 synthesized cells, 948,438 um2 of cells, host link
+use 97.07% and 97.73%. All eleven own checks passed (utilization 48.35%,
 SRAM clock pairs at both corners). runs/signoff.csv holds its figures,
 and ``doc/layout_mends.png`` is this layout (``flow/picture.tcl`` on
 ``8_finish.def``, scaled down by two).
 
-On that sign-off build: the power virus recomposed at 123.50 mW (``make
-virus-compose``); ``make ir-virus-spots`` gave a drop of 7.18 mV (0.598%)
-on VDD and 6.72 mV (0.560%) on VSS at 1.25 times the 121.24 mW that the
-core grid carries, against 24 mV; ``make em-virus`` passed, every segment
-and via of the grid within its DC limit (worst 32.25% of it); ``make
-check-spares`` passed (0.97% of the cell area); ``make respin-measure``
-counted 1,699 hold cells (22,524 um2). ``signoff run signoff/sata_pm.toml
---release`` was not run, since an item is open. ``make handoff`` was not
-run alone.
+On that sign-off build: the power virus recomposed at 121.86 mW (``make
+ir-virus``, which composes it); the drop was 7.27 mV (0.606%) on VDD and
+6.78 mV (0.565%) on VSS at 1.25 times the 121.44 mW that the core grid
+carries, against 24 mV; ``make em-virus`` passed, every segment and via of
+the grid within its DC limit (worst 37.05% of it, Metal1 of VSS); ``make
+check-spares`` passed (0.97% of the cell area); ``make hold-cells`` and
+``make respin-measure`` counted 1,771 hold cells (22,626 um2).
+``signoff run signoff/sata_pm.toml --release`` was not run, since an item
+is open. ``make handoff`` was not run alone.
+
+The sign-off of the layout of ``1d78a6a`` before it, in a clean clone
+with an empty build folder (22:11 to 23:07 UTC, 56 minutes), ended the same
+way (28 passed, power 115.23 mW, setup +0.483 ns, hold +0.038 ns, DRC 0,
+LVS 26 of 26, mutants 90%, workload drop 0.464%, utilization 48.45%;
+virus 123.50 mW, drop 0.598% and 0.560%, grid current at worst 32.25% of
+its limit, 1,699 hold cells).
 
 The sign-off of the layout of ``c92cd8e`` before it ended the same way
 (28 passed, power 114.60 mW, setup +0.691 ns, hold +0.084 ns; virus

@@ -26,20 +26,20 @@ sata_pm,bench_virus_up2_end_ns,201722
 sata_pm,bench_virus_up2_start_ns,181722
 sata_pm,bench_virus_up3_end_ns,231342
 sata_pm,bench_virus_up3_start_ns,211342
-sata_pm,cell_area_um2,952743
+sata_pm,cell_area_um2,948438
 sata_pm,core_area_um2,3.95302e+06
 sata_pm,die_area_um2,7.557e+06
-sata_pm,excepted_endpoints,7974
+sata_pm,excepted_endpoints,7968
 sata_pm,exceptions,19
-sata_pm,hold_slack_ns,0.037741
+sata_pm,hold_slack_ns,0.048276
 sata_pm,max_delays_ns,42.6057
 sata_pm,multicycles,3
 sata_pm,period_ns,40
-sata_pm,power_mw,115.229
-sata_pm,setup_slack_ns,0.482776
-sata_pm,synth_cells,32735
-sata_pm,timed_endpoints,73864
-sata_pm,wire_length_um,3.91605e+06
+sata_pm,power_mw,113.614
+sata_pm,setup_slack_ns,0.507057
+sata_pm,synth_cells,32708
+sata_pm,timed_endpoints,73877
+sata_pm,wire_length_um,3.92887e+06
 sata_pm_eco,bench_collision_host_commands_failed,1
 sata_pm_eco,bench_data_hold_host_commands_failed,3
 sata_pm_eco,bench_hold_latency_cycles,7
