@@ -327,7 +327,9 @@ bench-all`` makes passed (run side by side by hand from the binary of
 97.07% down and 97.73% up, 431 HOLDs answered within 7 cycles, the hold
 watchdog at 65,775 cycles), and ``make bench-turnaround`` gave SYNC at
 worst 9.63 transmit cycles after the answer at the receive pins, over 758
-answers. ``make model`` was not run again; the model did not change.
+answers. ``make model`` was not run again; the model did not change. CI
+(``.ci/run``, HOME unset) passed its four parts at commit ``316842f`` in
+13 minutes.
 
 Layouts
 -------
