@@ -51,10 +51,11 @@ $(UNIT_CORE_DIR)/Vcore_unit_tb: $(UNIT_CORE_RTL) $(UNIT_CORE_BENCH)
 		--Mdir $(UNIT_CORE_DIR)/obj -o ../Vcore_unit_tb \
 		$(UNIT_CORE_RTL) $(UNIT_CORE_BENCH) $(UNIT_CORE_MODELS)
 
-# Survivors of the mutation run, each rebuilt from a mutated copy of the RTL.
+# Survivors of the mutation run and one-line faults, each rebuilt from a mutated
+# copy of the RTL.
 # A target passes only when the bench runs to its end and the named check
 # fails on the mutated port. A build failure or a crash fails the target.
-UNIT_CORE_MUTANTS := 110 25 109 15 16
+UNIT_CORE_MUTANTS := 110 25 109 15 16 port_field
 
 unit-core-mutant110: MUTANT_TEST := basic
 unit-core-mutant110: MUTANT_FILES := rtl/frame_engine.sv
@@ -80,6 +81,13 @@ unit-core-mutant16: MUTANT_TEST := capture
 unit-core-mutant16: MUTANT_FILES := rtl/clock_mux.sv rtl/pm_core.sv
 unit-core-mutant16: MUTANT_LINES := 3
 unit-core-mutant16: MUTANT_CHECK := FAIL host FIS answered in test mode with the core on test_clk
+
+# One-line fault: only bits 10:8 of the port field written on upstream frames,
+# so a drive's bit 11 reaches the host
+unit-core-mutantport_field: MUTANT_TEST := basic
+unit-core-mutantport_field: MUTANT_FILES := rtl/frame_engine.sv
+unit-core-mutantport_field: MUTANT_LINES := 1
+unit-core-mutantport_field: MUTANT_CHECK := FAIL host receives each drive FIS with port field 0 to 15 sent as its drive port number
 
 .PHONY: unit-core-mutants $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))
 unit-core-mutants: $(addprefix unit-core-mutant,$(UNIT_CORE_MUTANTS))

@@ -228,6 +228,8 @@ module core_unit_tb;
   int answer_timed[5];
   int answer_cycles_min[5];
   int answer_cycles_max[5];
+  int answer_off[5];
+  int answer_cut[5];
 
   function automatic string port_name(input int port);
     return (port == 4) ? "host" : $sformatf("drive %0d", port);
@@ -242,6 +244,7 @@ module core_unit_tb;
     bit         sending;
     bit         answered;
     int         answer_age;
+    logic [3:0] answer_code;
 
     assign core_reset = !dut.core_rst_n || dut.g_port[p].u_port.port_reset || test_mode;
 
@@ -253,6 +256,8 @@ module core_unit_tb;
       answer_timed[p]      = 0;
       answer_cycles_min[p] = 1000;
       answer_cycles_max[p] = -1;
+      answer_off[p]        = 0;
+      answer_cut[p]        = 0;
     end
 
     // A non-data FIS is read out only once its marker is in, so its end flag
@@ -301,12 +306,21 @@ module core_unit_tb;
       end else begin
         if (answered) begin
           answer_age++;
+          // The link control takes a primitive after two equal samples
+          // (Specification, Link control); an answer seen once, cut by the
+          // far end's SYNC, is never taken and is not timed.
+          if (answer_age == 1 && far_code != answer_code) begin
+            answered = 1'b0;
+            answer_cut[p]++;
+            $display("%s link control: answer seen in one sample only, not timed, at %0t", port_name(p), $time);
+          end
         end
         if (command == pm_pkg::TX_SEND) begin
           sending = 1'b1;
           if (!answered && (far_code == pm_pkg::RX_R_OK || far_code == pm_pkg::RX_R_ERR)) begin
-            answered   = 1'b1;
-            answer_age = 0;
+            answered    = 1'b1;
+            answer_age  = 0;
+            answer_code = far_code;
           end
         end else if (sending) begin
           if (command_last == pm_pkg::TX_SEND) begin
@@ -323,6 +337,12 @@ module core_unit_tb;
               answer_timed[p]++;
               answer_cycles_min[p] = (answer_age < answer_cycles_min[p]) ? answer_age : answer_cycles_min[p];
               answer_cycles_max[p] = (answer_age > answer_cycles_max[p]) ? answer_age : answer_cycles_max[p];
+              if (answer_age != 3) begin
+                answer_off[p]++;
+                if (answer_off[p] <= 3) begin
+                  $display("%s link control: SYNC %0d core cycles after the answer at %0t", port_name(p), answer_age, $time);
+                end
+              end
             end
             sending  = 1'b0;
             answered = 1'b0;
@@ -772,6 +792,45 @@ module core_unit_tb;
     end
     idle(200);
     check(answers_ok(0) >= 1 && answers_ok(1) >= 1 && answers_ok(2) >= 1 && answers_ok(3) >= 1, "drives answered R_OK");
+  endtask
+
+  // A drive may send any value in the port field; the multiplier writes all
+  // four bits of it with the drive's port number (Specification, Frame
+  // engine), so each value from 0 to 15 comes from every drive, in register
+  // FISes and in short Data FISes.
+  task automatic test_port_field();
+    dword_queue_t words;
+    dword_queue_t got;
+    int prior;
+    int bad;
+    int sent;
+    $display("-- drive FISes with every port field value, all four bits written");
+    bad  = 0;
+    sent = 0;
+    for (int d = 0; d < 4; d++) begin
+      for (int v = 0; v < 16; v++) begin
+        words = (v % 2 == 0) ? register_d2h(8'h50) : data_fis(0, 2 + v);
+        words[0][11:8] = 4'(v);
+        prior = received_count(4);
+        send(d, words, 1'b0);
+        wait_received(4, prior + 1, 20000);
+        sent++;
+        if (!(received_count(4) == prior + 1 && same_words(received_words(4, prior), upstream_copy(words, d))
+              && received_crc_ok(4, prior))) begin
+          bad++;
+          if (received_count(4) == prior + 1) begin
+            got = received_words(4, prior);
+            $display("drive %0d sent port field %0d, host received port field %0d", d, v, got[0][11:8]);
+          end else begin
+            $display("drive %0d sent port field %0d, host received no FIS", d, v);
+          end
+        end
+      end
+    end
+    idle(200);
+    check(sent == 64 && bad == 0,
+          $sformatf("host receives each drive FIS with port field 0 to 15 sent as its drive port number, all else intact (%0d FISes, %0d not; Specification, Frame engine)",
+                    sent, bad));
   endtask
 
   task automatic test_down_data();
@@ -2296,6 +2355,7 @@ module core_unit_tb;
     if (only == "all" || only == "basic") begin
       test_down_nondata();
       test_up_nondata();
+      test_port_field();
       test_control();
       test_down_data();
       test_up_data();
@@ -2371,8 +2431,8 @@ module core_unit_tb;
                           port_name(p), sent_frames[p], sent_not_sync[p]);
       seen[1] = sent_frames[p];
       good[1] = (sent_not_sync[p] == 0);
-      name[2] = $sformatf("%s link control commands SYNC 3 core cycles after R_OK or R_ERR reaches it (%0d of %0d frames, %0d to %0d cycles; designed timing, regression check)",
-                          port_name(p), answer_timed[p], sent_frames[p], answer_cycles_min[p], answer_cycles_max[p]);
+      name[2] = $sformatf("%s link control commands SYNC 3 core cycles after R_OK or R_ERR reaches it (%0d of %0d frames, %0d to %0d cycles, %0d answers seen in one sample only; designed timing, regression check)",
+                          port_name(p), answer_timed[p], sent_frames[p], answer_cycles_min[p], answer_cycles_max[p], answer_cut[p]);
       seen[2] = answer_timed[p];
       good[2] = (answer_cycles_min[p] == 3 && answer_cycles_max[p] == 3);
       for (int n = 0; n < 3; n++) begin
