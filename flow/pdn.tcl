@@ -366,6 +366,116 @@ foreach inst [$block getInsts] {
 }
 puts "pad strap: $pad_straps fingers to the core supply pads"
 
+# Keep wide TopMetal2 lines 5 um apart where they run side by side for more
+# than 50 um (TM2.bR). Near a corner of the ring the pad connections of the
+# east and west edges are pushed together: move the lower (or left) strap of
+# such a pair away from the other, with the vias on it, by what the space
+# lacks, and fail if any pair is left or a move brings two nets within the
+# plain 2 um space.
+set wide_space [ord::microns_to_dbu 5.0]
+set wide_width [ord::microns_to_dbu 5.0]
+set wide_run [ord::microns_to_dbu 50.0]
+set plain_space [ord::microns_to_dbu 2.0]
+
+# TopMetal2 wires of the grid, as {sbox net}
+proc top_wires {block} {
+  set wires {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} {
+          lappend wires [list $shape $net_name]
+        }
+      }
+    }
+  }
+  return $wires
+}
+
+# pairs of TopMetal2 wires that break the wide-line space, or the plain space
+# between the nets, as {axis first second space}: first is the lower or left
+proc top_space_faults {block} {
+  set wires [top_wires $block]
+  set faults {}
+  for {set i 0} {$i < [llength $wires]} {incr i} {
+    lassign [lindex $wires $i] a a_net
+    for {set j [expr {$i + 1}]} {$j < [llength $wires]} {incr j} {
+      lassign [lindex $wires $j] b b_net
+      set wide [expr {min([$a getDX], [$a getDY]) > $::wide_width || min([$b getDX], [$b getDY]) > $::wide_width}]
+      foreach axis {y x} {
+        if {$axis eq "y"} {
+          set run [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+          set space [expr {max([$a yMin], [$b yMin]) - min([$a yMax], [$b yMax])}]
+          set a_first [expr {[$a yMin] < [$b yMin]}]
+        } else {
+          set run [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+          set space [expr {max([$a xMin], [$b xMin]) - min([$a xMax], [$b xMax])}]
+          set a_first [expr {[$a xMin] < [$b xMin]}]
+        }
+        if {$space <= 0} {
+          continue
+        }
+        if {($wide && $run > $::wide_run && $space < $::wide_space)
+            || ($a_net ne $b_net && $run > 0 && $space < $::plain_space)} {
+          lappend faults [expr {$a_first ? [list $axis $a $b $space] : [list $axis $b $a $space]}]
+        }
+      }
+    }
+  }
+  return $faults
+}
+
+# move a grid wire and the vias that lie on it
+proc move_wire {wire dx dy} {
+  set swire [$wire getSWire]
+  set box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] && [$shape xMin] >= [lindex $box 0] && [$shape xMax] <= [lindex $box 2]
+        && [$shape yMin] >= [lindex $box 1] && [$shape yMax] <= [lindex $box 3]} {
+      set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+      lassign [$shape getViaXY] x y
+      set type [$shape getWireShapeType]
+      odb::dbSBox_destroy $shape
+      odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] $type
+    }
+  }
+  set layer [$wire getTechLayer]
+  set type [$wire getWireShapeType]
+  odb::dbSBox_destroy $wire
+  lassign $box x0 y0 x1 y1
+  odb::dbSBox_create $swire $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] $type
+}
+
+set moved 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set faults [top_space_faults $block]
+  if {[llength $faults] == 0} {
+    break
+  }
+  lassign [lindex $faults 0] axis first second space
+  if {$space < $plain_space} {
+    error [format "TopMetal2 grid wires %.2f um apart at (%.2f, %.2f)" [ord::dbu_to_microns $space] \
+      [ord::dbu_to_microns [$first xMax]] [ord::dbu_to_microns [$first yMax]]]
+  }
+  set shift [expr {($wide_space - $space + 9) / 10 * 10}]
+  set wire [expr {[$first getWireShapeType] ne "RING" ? $first : $second}]
+  set sign [expr {$wire eq $first ? -1 : 1}]
+  puts [format "wide space: %s wire at (%.2f, %.2f) moved %.2f um in %s, %.2f um from its neighbour" \
+    [[[$wire getSWire] getNet] getName] [ord::dbu_to_microns [$wire xMin]] [ord::dbu_to_microns [$wire yMin]] \
+    [ord::dbu_to_microns [expr {$sign * $shift}]] $axis [ord::dbu_to_microns $space]]
+  if {$axis eq "y"} {
+    move_wire $wire 0 [expr {$sign * $shift}]
+  } else {
+    move_wire $wire [expr {$sign * $shift}] 0
+  }
+  incr moved
+}
+set faults [top_space_faults $block]
+if {[llength $faults] > 0} {
+  error "[llength $faults] TopMetal2 grid wire pairs stand closer than their space after $moved moves"
+}
+puts "wide space: $moved TopMetal2 wires moved, no pair of grid wires closer than its space"
+
 # nothing of the grid on Metal2 to Metal5 in front of the SRAM pins, where their signals leave
 set channel_layers {Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5}
 set channels {}

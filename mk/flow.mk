@@ -192,6 +192,37 @@ check-junctions-bad:
 	@grep -q 'FAIL net1453' $(BUILD)/check_junctions_bad.log || { echo "junction check failed, but not on net1453"; exit 1; }
 	@echo "junction check: the bad case fails as it must"
 
+# TopMetal2 space beside wide lines (the kit's rule TM2.bR), which the kit's
+# deck as run by sign-off did not report on two wide lines; the check passes
+# only on its own pass line. $(1) GDS, $(2) top cell, $(3) output stem
+define wide_space
+	@klayout -b -r scripts/topmetal2_wide_space.drc -rd input=$(1) -rd top_cell=$(2) -rd report=$(3).lyrdb \
+	  > $(3).log 2>&1; status=$$?; grep -E '^TM2\.bR|^TopMetal2:' $(3).log | tail -12; \
+	if [ $$status -ne 0 ] || ! tail -1 $(3).log | grep -Eq '^TOPMETAL2 WIDE SPACE (PASS|FAIL)$$'; then \
+	  tail -20 $(3).log; echo "wide space: the check did not run to its end (exit $$status), see $(3).log"; exit 2; fi; \
+	tail -1 $(3).log; tail -1 $(3).log | grep -q 'PASS$$'
+endef
+
+.PHONY: check-wide-space check-wide-space-bad
+check-wide-space: $(FLOW_DIR)/8_finish.gds
+	$(call wide_space,$<,$(FLOW_TOP),$(FLOW_DIR)/wide_space)
+
+# two of five drawn places break the rule, and the check must name both
+check-wide-space-bad:
+	@mkdir -p $(BUILD)/wide_space_bad
+	@$(PYTHON_EXE) tests/cases/topmetal2_wide_bad.py $(BUILD)/wide_space_bad/wide_bad.gds
+	@if $(MAKE) --no-print-directory check-wide-space-one-bad; then \
+	  echo "wide space: the check passed the bad case"; exit 1; fi
+	@log=$(BUILD)/wide_space_bad/check.log; \
+	grep -q '^TOPMETAL2 WIDE SPACE FAIL$$' $$log && grep -q '^TM2.bR: 2 markers$$' $$log \
+	  && grep -q '^TM2.bR marker centred at (134.59, 102.44)' $$log && grep -q '^TM2.bR marker centred at (480.00, 102.50)' $$log \
+	  || { echo "wide space: the bad case failed, but not on its two places"; exit 1; }
+	@echo "wide space: the bad case fails on its two places, as it must"
+
+.PHONY: check-wide-space-one-bad
+check-wide-space-one-bad:
+	$(call wide_space,$(BUILD)/wide_space_bad/wide_bad.gds,wide_bad,$(BUILD)/wide_space_bad/check)
+
 # equivalence of the placed netlist with the RTL
 .PHONY: equivalence
 equivalence: $(FLOW_DIR)/5_2_place.odb
@@ -215,6 +246,7 @@ ci-flow:
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-bad
 	$(MAKE) --no-print-directory check-junctions-bad
+	$(MAKE) --no-print-directory check-wide-space-bad
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory ci-scan
 	$(MAKE) --no-print-directory early

@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/sata_pm.toml
 SIGNOFF_DIR    := $(BUILD)/signoff
-SIGNOFF_OWN    ?= scan-flush reset-xcheck utilization clock-report ir-maps check-floorplan check-junctions check-views check-pinout sram-clock-pairs
+SIGNOFF_OWN    ?= scan-flush reset-xcheck utilization clock-report ir-maps check-floorplan check-junctions check-views check-pinout sram-clock-pairs check-wide-space
 
 # --record renews runs/signoff.csv from this run
 SIGNOFF_ARGS   ?=
