@@ -1048,6 +1048,12 @@ from the pads, and TopMetal2 straps run east to west, over the SRAMs too.
 Metal1 rails join the straps through via stacks. Over each SRAM, Metal5
 straps cross its Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
 Straps and via stacks stay out of the SRAM pin channels on Metal2 to Metal5.
+Wires of the grid on TopMetal2 that run side by side over more than 50 um
+stand at least 5 um apart where one of them is wider than 5 um (the kit's
+rule TM2.bR). Where the grid generator puts two closer, as beside a corner
+of the ring, the power grid stage moves one with its vias, and it fails if
+any pair is left; ``make check-wide-space`` checks the rule on the
+finished GDS (record "TopMetal2 space beside wide lines" in runs/).
 
 IR drop
 ~~~~~~~

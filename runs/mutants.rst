@@ -181,6 +181,27 @@ target                           group               result
 Every mutant target also checks that its sed script changed the stated
 number of lines (1 for 109, 3 for 15 and 16).
 
+One-line faults outside the mutant list
+---------------------------------------
+
+A one-line fault in the frame engine, which writes only bits 10:8 of the
+port field on upstream frames (``beat_data[10:8] = 4'(PORT_INDEX)`` for
+``beat_data[11:8]``), went uncaught at commit 28528c2: planted in that
+tree in this session, ``make unit-core`` (198 passed, 0 failed) and ``make
+unit-edges`` (126 passed, 0 failed) passed with it; the rest of CI was not
+run with it. Every drive FIS of the benches carried port field 0, so bit 11
+stayed 0 by chance.
+The Specification (Frame engine) has the multiplier write the drive's port
+number into the whole field. The core unit bench's group ``basic`` now has
+each drive send 16 FISes with port field 0 to 15, register FISes and short
+Data FISes by turns, and checks that the host receives each with the
+drive's port number in all four bits and every other bit intact. ``make
+unit-core-mutantport_field`` builds that bench with the fault on all four
+drive ports (tests/cases/mutantport_field.sed) and the check fails there on
+32 of 64 FISes, those with bit 3 set; it runs with the other mutant targets
+in CI. Commit 10af400, ``make unit-core`` (group ``all``) 199 passed, 0
+failed, and ``make unit-core-mutants`` all six caught.
+
 Cases added to run ``data_hold`` for the list from commit bf2ffc4:
 
 - Window overflow. Drive 0 sends F1 to F6 by collisions while a host Data
