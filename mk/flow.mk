@@ -210,7 +210,9 @@ check-wide-space: $(FLOW_DIR)/8_finish.gds
 # two of five drawn places break the rule, and the check must name both
 check-wide-space-bad:
 	@mkdir -p $(BUILD)/wide_space_bad
-	@$(PYTHON_EXE) tests/cases/topmetal2_wide_bad.py $(BUILD)/wide_space_bad/wide_bad.gds
+	@rm -f $(BUILD)/wide_space_bad/wide_bad.gds
+	@klayout -b -r tests/cases/topmetal2_wide_bad.py -rd output=$(BUILD)/wide_space_bad/wide_bad.gds
+	@test -s $(BUILD)/wide_space_bad/wide_bad.gds || { echo "wide space: the bad case was not drawn"; exit 1; }
 	@if $(MAKE) --no-print-directory check-wide-space-one-bad; then \
 	  echo "wide space: the check passed the bad case"; exit 1; fi
 	@log=$(BUILD)/wide_space_bad/check.log; \

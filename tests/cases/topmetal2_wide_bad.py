@@ -8,12 +8,10 @@ exactly two markers, centred at (134.59, 102.44) and (480.00, 102.50):
   x 600..   lines 8.33 um wide, 4.21 um apart over a run of exactly 50 um
   x 800..   lines 5.00 um wide, 2.00 um apart over a run of 2000 um
 
-Usage: $PYTHON_EXE tests/cases/topmetal2_wide_bad.py OUT.gds
+Usage: klayout -b -r tests/cases/topmetal2_wide_bad.py -rd output=OUT.gds
 """
 
-import sys
-
-import klayout.db as db
+import pya as db
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -41,4 +39,4 @@ line(600.00, 104.54, 650.00, 112.87)
 line(800.00, 93.00, 2800.00, 98.00)
 line(800.00, 100.00, 2800.00, 105.00)
 
-layout.write(sys.argv[1])
+layout.write(output)  # noqa: F821, given by klayout's -rd
