@@ -29,6 +29,16 @@ each other gave this one. So the deck's form, as this KLayout runs it,
 does not report two wide lines against each other; that was seen on this
 place only and not looked into further.
 
+The releases
+------------
+
+The flow of release 1.0's commit fe7cf9c, rebuilt in this session from
+synthesis through the power grid stage, draws the same two wires at the
+same place (4.21 um apart, read from its ``4_pdn.def``). Release 1.1 is
+release 1.0's routed layout with a functional ECO, and none of its ECO
+scripts touches the grid. Neither release's GDS was rebuilt or checked, so
+the place is listed under Known issues in the README for both.
+
 Mend
 ----
 
@@ -72,6 +82,27 @@ um lines over 69.18 um; the same at 5.00 um; 4.99 um beside a line 5.01 um
 wide over 60 um; 4.21 um over exactly 50 um; two 5.00 um lines 2 um apart
 over 2,000 um) and passes only if the check fails on the first and third
 and on nothing else. It runs in CI's flow checks.
+
+Sign-off of the mended layout
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit
+``0a30c6d`` with an empty build folder (21:54 to 23:16 UTC, 82 minutes,
+DRC 3,706 s of it) ended ``SIGNOFF OPEN sata_pm (not signed off): 28
+passed; open: goals``, the open item the listed power goal (113.61 mW
+against at most 112). DRC with the kit's extra rules passed 3 of 3, LVS 26
+of 26, slack 57 of 57 (setup +0.507 ns, hold +0.048 ns); the record wrote
+runs/signoff.csv with no figure changed from ``3c49efa``. All twelve own
+checks of ``make signoff`` passed; ``check-wide-space``: 254 shapes, 160
+wide parts, 0 markers. On that build ``make ir-virus em-virus
+respin-measure check-spares`` gave 121.86 mW composed, 7.27 mV (0.606%) on
+VDD and 6.78 mV (0.565%) on VSS at 1.25 times 121.44 mW, every grid wire
+and via within its DC limit (worst 37.05%), 1,771 hold cells and the spare
+check passing, all as on ``3c49efa``. The layout picture from
+``flow/picture.tcl`` on its ``8_finish.def``, scaled down by two, is byte
+for byte ``doc/layout_mends.png``. CI (``.ci/run``, HOME unset) passed its
+four parts at commit ``74e25d6`` in 21 minutes, ``check-wide-space-bad``
+among them.
 
 Not run
 -------
