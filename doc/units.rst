@@ -421,7 +421,9 @@ rx_prim[3:0]           rx to core  last primitive received, held (codes below)
 the frame as it arrived (the receive side computes it while writing, so the
 buffer is read once). ``bad`` marks a frame cut by DMAT or SYNC, a non-data
 FIS over 7 Dwords, a frame with no FIS Dword, or a buffer overrun; such a
-frame is never forwarded.
+frame is never forwarded, except a Data FIS whose forwarding began at its
+first Dword (a frame whose one Dword carries type 0x46 included), which is
+ended at its destination with an inverted CRC.
 
 ``rx_prim`` crosses bit by bit through synchronizers; the core takes a
 value only after two equal samples in a row, which is safe because every
